@@ -20,8 +20,16 @@ set reports [stage_dir cts]
 # clusters at the leaves take eight sinks at most. The distance between
 # buffers is left to the tree builder, because a set distance of 150 um
 # strung the trunk into a tree of 34 levels and 2,233 buffers.
+# Every register is a port register through the reset, and an unbounded
+# tree put the gated S-box registers 0.57 ns after the mean arrival, over
+# the 0.5 ns that port skew allows. Where the tree builder takes a bound
+# on skew, it gets 0.3 ns.
+set skew_bound {}
+if {[info exists ::env(LANE_CTS_SKEW_OPTION)]} {
+    set skew_bound [list $::env(LANE_CTS_SKEW_OPTION) 0.3]
+}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8
+clock_tree_synthesis -sink_clustering_size 8 {*}$skew_bound
 report_clock_skew > $reports/skew_tree.rpt
 
 # ------------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/lane/setup.tcl
+source $::env(FLOW_DIR)/common/parasitics.tcl
 source $::env(FLOW_DIR)/lane/reports.tcl
 read_db $::env(LANE_BUILD)/route/route.odb
 set ::clock_tree_built 1
@@ -32,7 +33,7 @@ write_verilog $reports/final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/final.spef
+read_routed_parasitics $reports [list $kit/sg13g2_sram/lef/$sram_master.lef]
+file rename -force $reports/extract.spef $reports/final.spef
 write_timing_reports $reports
 report_clock_skew > $reports/skew.rpt

@@ -37,6 +37,18 @@ foreach place $sram_places {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The SRAM's Metal1 in the GDS reaches 0.225 um past its LEF outline, which
+# the router can't see, so routed Metal1 there broke M1.e. A Metal1
+# blockage 0.6 um wider than each SRAM keeps the router off that edge.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set margin [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $metal1 \
+        [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # ------------------------------------------------------------------------------
 # Datapath regions
 # ------------------------------------------------------------------------------

@@ -15,6 +15,7 @@ LANE_SRAM      := RM_IHPSG13_1P_512x32_c2_bm_bist
 LANE_LIBS      := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(KIT)/sg13g2_sram/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_UNITS     := --unit u_datapath0 --unit u_datapath1
+LANE_EXTRACT   := flow/common/parasitics.tcl flow/common/extract.tcl
 LANE_SETUP     := flow/lane/setup.tcl flow/lane/tracks.tcl flow/lane/margins.tcl flow/lane/lane.mk tools/tools.mk
 LANE_ENV        = FLOW_DIR=$(CURDIR)/flow LANE_BUILD=$(CURDIR)/$(LANE_BUILD)
 
@@ -119,7 +120,7 @@ $(LANE_BUILD)/cts/inputs.sha: $(LANE_BUILD)/place/place.odb FORCE
 	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/cts.tcl flow/lane/reports.tcl
 
 $(LANE_BUILD)/cts/cts.odb: $(LANE_BUILD)/cts/inputs.sha
-	$(LANE_LATE_ENV) $(call run_pnr,flow/lane/cts.tcl,$(@D)/cts.log)
+	$(LANE_LATE_ENV) LANE_CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' $(call run_pnr,flow/lane/cts.tcl,$(@D)/cts.log)
 	$(PYTHON) flow/common/log_scan.py $(@D)/cts.log $(PNR_SDC_FAULTS)
 	$(call picture,$(@D)/cts.def,$(@D)/cts.png)
 	cat $(@D)/summary.rpt
@@ -141,7 +142,7 @@ $(LANE_BUILD)/groute/groute.odb: $(LANE_BUILD)/groute/inputs.sha
 # ------------------------------------------------------------------------------
 
 $(LANE_BUILD)/route/inputs.sha: $(LANE_BUILD)/groute/groute.odb FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/route.tcl
+	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/route.tcl $(LANE_EXTRACT)
 
 $(LANE_BUILD)/route/route.odb: $(LANE_BUILD)/route/inputs.sha
 	$(LANE_LATE_ENV) $(call run_pnr_route,flow/lane/route.tcl,$(@D)/route.log)
@@ -158,7 +159,7 @@ LANE_GDS_INPUTS := --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 	--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds
 
 $(LANE_BUILD)/final/inputs.sha: $(LANE_BUILD)/route/route.odb FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/final.tcl flow/lane/reports.tcl flow/common/gds_merge.py
+	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/final.tcl flow/lane/reports.tcl flow/common/gds_merge.py $(LANE_EXTRACT)
 
 $(LANE_BUILD)/final/final.odb: $(LANE_BUILD)/final/inputs.sha
 	$(LANE_LATE_ENV) $(call run_pnr,flow/lane/final.tcl,$(@D)/final.log)
@@ -239,12 +240,16 @@ $(LANE_BUILD)/early/passed: $(LANE_BUILD)/early/inputs.sha
 LANE_VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 $(LANE_BUILD)/views/inputs.sha: $(LANE_BUILD)/final/final.odb FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/views.tcl
+	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/views.tcl $(LANE_BUILD)/final/final.spef
 
 # The views are written without the driving cells, which would add the slow
-# corner's input buffer to every arc.
+# corner's input buffer to every arc. The scan enable is left free, so that
+# the scan outputs, which are gated by it, keep their arc for the top's
+# shift mode.
 $(LANE_BUILD)/views/echidna_lane.lef: $(LANE_BUILD)/views/inputs.sha
-	grep -v '^set_driving_cell' $(LANE_FUNC_SDC) > $(@D)/echidna_lane.views.sdc
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]' $(LANE_FUNC_SDC) \
+		> $(@D)/echidna_lane.views.sdc
+	! grep -q -e 'set_driving_cell' -e 'scan_en' $(@D)/echidna_lane.views.sdc
 	$(foreach corner,$(LANE_VIEW_CORNERS), \
 		$(LANE_ENV) VIEWS_SDC=$(CURDIR)/$(@D)/echidna_lane.views.sdc VIEW=$(word 1,$(subst :, ,$(corner))) \
 		CORNER=$(word 2,$(subst :, ,$(corner))) \

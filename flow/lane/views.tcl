@@ -9,8 +9,7 @@ source $::env(FLOW_DIR)/lane/setup.tcl
 read_db $::env(LANE_BUILD)/final/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(LANE_BUILD)/final/final.spef
 set views [stage_dir views]
 
 write_timing_model -library_name echidna_lane_$::env(VIEW) -cell_name echidna_lane $views/echidna_lane_$::env(VIEW).lib
