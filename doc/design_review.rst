@@ -13,7 +13,7 @@ come from the first such review and R7 to R12 from a second one. Each case
 held for the architecture as first written, and each fix is now part of the
 ECHIDNA-CE Block Specification. R13 is a conflict that the first synthesis
 raised between the planned size and the lane's timing. R14 was found in
-simulation of the top level and is still open.
+simulation of the top level.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -154,8 +154,12 @@ records.
        the four lanes strictly in turn: a lane that waits for its slot phase
        holds back the next lane, and the schedule has no slack to recover.
      - medium
-     - None yet (open). The dispatcher could load each lane's link register
-       ahead of the others, with the egress taking results per lane, or the
-       lanes could be given slack (a split register that also takes the
-       fresh bits of empty pipeline turns).
-     - ``tests/rate_after_load`` (listed miss, fails)
+     - Each lane is offered its block as soon as the block is in its link
+       register and takes it in its own slot turn, with no turn among the
+       lanes. The blocks are still read and whitened in order, so a result
+       can overtake at most three earlier ones. The egress holds one result
+       per lane, writes its buffer in block order and checks the arrivals
+       against a record of the order in which the lanes took their blocks.
+       The lane is unchanged.
+     - ``tests/rate_after_load`` (2,048 cycles per unit after the load), top
+       ``test=workload``, ``tests/fault`` with ``+case=order``

@@ -188,12 +188,13 @@ after an egress fault         1      all 512 beats zero
 A dropped block is zero in the output and is not whitened, so no tweak
 value ever leaves the engine.
 
-The egress checks that the lane results arrive in block order and that its
-own drain position is consistent. Only a fault can fail this check. From the
-first failure until the next core reset, every unit whose output starts
-leaves with all beats zero and the error bit set, whatever its outcome would
-have been. A unit that is already leaving when the check fails is completed
-unchanged, because its blocks were written before the fault.
+The egress checks that the lane results arrive in the order in which the
+lanes took their blocks and that its own drain position is consistent. Only
+a fault can fail this check. From the first failure until the next core
+reset, every unit whose output starts leaves with all beats zero and the
+error bit set, whatever its outcome would have been. A unit that is already
+leaving when the check fails is completed unchanged, because its blocks were
+written before the fault.
 
 4 Key port
 ==========

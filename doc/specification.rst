@@ -14,13 +14,13 @@ IEEE Std 1619-2018, Section 5, with a data key K1 and a tweak key K2 for
 each of 16 contexts.
 
 A dispatcher whitens each 128-bit block with its tweak and hands the blocks
-in order to four lanes. Each lane runs the 32 SM4 rounds in three-share
-threshold form with five blocks in flight, and a duplicate datapath is
-compared with the primary one after unmasking. A shared masked round unit
-expands the keys, which arrive in shares, and encrypts each data unit's
-tweak. A mask generator supplies fresh randomness to the masked datapaths,
-and a register ring slice holds context enables, status and alarm counts on
-its own 20 MHz clock.
+to four lanes. Each lane runs the 32 SM4 rounds in three-share threshold
+form with five blocks in flight, and a duplicate datapath is compared with
+the primary one after unmasking. A shared masked round unit expands the
+keys, which arrive in shares, and encrypts each data unit's tweak. A mask
+generator supplies fresh randomness to the masked datapaths, and a register
+ring slice holds context enables, status and alarm counts on its own 20 MHz
+clock.
 
 The design has two levels. The lane (``echidna_lane``) is a hardened
 partition that is placed four times, and the top level (``echidna_ce``)
@@ -295,10 +295,20 @@ is held in a single register, so the next unit's first header beat waits
 until the shared unit has taken the request. A T(0) requested for a unit
 that is later refused for its framing is taken from the FIFO and dropped.
 
-Block j of a unit (j = 0 to 255) goes to lane j mod 4, strictly in order,
-as P(j) xor T(j) with its context and direction. The ingress tweak
-generator steps T(j) to T(j+1) by one shift and one conditional XOR per
-block.
+Block j of a unit (j = 0 to 255) goes to lane j mod 4 as P(j) xor T(j)
+with its context and direction. The ingress tweak generator steps T(j) to
+T(j+1) by one shift and one conditional XOR per block. The blocks are read
+and whitened in order, each into the link register of its lane once that
+lane has taken its previous block.
+
+Each lane sees ``in_valid`` as soon as its link register is loaded, and
+takes the block in its own slot turn, whatever the other lanes do. A lane
+must not wait for another one, because a lane that misses its turn gets its
+free slot again only five cycles later. Where a key load has left two of
+its slots free, such a loss can stay in its slot pattern until the host
+input pauses. Because the blocks are read in order, a lane takes block
+j + 4 at least eight cycles after every block up to j has been taken. A
+result can therefore arrive before those of at most three earlier blocks.
 
 A unit's first block is dispatched only after its T(0) is known and an
 egress buffer has been reserved for the whole unit. Because the lanes cannot
@@ -307,19 +317,27 @@ take each lane result in the cycle that it appears, with ``out_ready`` high
 in all such cycles. Without it, a long stall of the host output would fill
 both egress buffers while the lanes still deliver, and results would be lost.
 
-The egress receives the results in block order, whitens each with T(j) from
-its own tweak generator and writes its buffer. A dropped block
+The egress holds the result of each lane in a register of its own, which
+the bound above makes enough, and writes the results to its buffer in block
+order, each whitened with T(j) from its own tweak generator. A dropped block
 (``out_error``) is written as zero and is not whitened. Whitening it would
 send T(j) to the host, from which T(0) and every tweak of the unit follow.
 The unit is then marked as errored.
 
-The egress also checks the order of the results. Each result is held with
-the block number under which it arrived, and the drain position is counted
-twice. A fault is seen when a result arrives on another lane than the one
-expected, together with another result, or while the previous result of its
-lane is still held. It is also seen when a drained result is not held or
-carries another block number, or when the two drain counts differ. Only a
-fault can cause any of these, and a held result is never overwritten.
+The egress also checks the order of the results. Every lane returns its
+result exactly 164 cycles after taking the block, so the results must
+arrive in the order and in the groups in which the lanes took their blocks.
+The egress records the set of lanes that take a block in each cycle, at
+most 24 sets at a time (six blocks in flight in each lane), and compares
+the results of each cycle with the oldest set. The arrivals of each lane
+are counted, which names the block that the lane holds, and the drain
+position is counted twice. A fault is seen when results arrive in another
+set than the oldest one or with no set recorded, when a lane takes a block
+while 24 sets are recorded, or when a result arrives while the previous
+result of its lane is still held. It is also seen when a drained result is
+not held or its lane's count does not match the block being written, or
+when the two drain counts differ. Only a fault can cause any of these, and
+a held result is never overwritten.
 
 After the first such fault the egress fails closed until the next core
 reset. Every block that it writes from then on is zero, and the drain no
@@ -734,7 +752,12 @@ The design has the following known limits and weaknesses:
 * The mask generators are linear, because each is a xoroshiro-style state
   with an XOR output. The masks are only as unpredictable as the seed
   words, and the engine does not enforce a reseed rate.
-* After a K1 load under continuous full-rate input, every later data unit
-  takes about 2,176 cycles instead of 2,048 (94% of the rate) until the host
-  input pauses. A lane alone recovers, so the loss comes from the strict
-  turn in which the dispatcher feeds the lanes.
+* A lane has no spare admission time. Its split register refills in
+  exactly the 32 cycles that its five slots take, and in steady streaming
+  only one slot is free, whose turn comes once in five cycles. A lane that
+  is held off past that turn while two of its slots are free can settle into
+  a slower slot pattern, which it keeps until its input pauses. The
+  dispatcher holds a lane off only while the lane of an earlier block is
+  more than about 20 cycles behind, and a key write can hold a lane off.
+  No lane was seen to settle into a slower pattern in simulation of K1
+  loads under full-rate input.

@@ -68,6 +68,8 @@ module echidna_dispatch (
   logic [1:0]   unit_active;
   logic [7:0]   unit_ctx;
 
+  logic [3:0]   lane_taken;
+
   logic [1:0]   ingress_enable;
   logic [1:0]   ingress_write;
   logic [19:0]  ingress_addr;
@@ -170,6 +172,8 @@ module echidna_dispatch (
   // Egress
   // --------------------------------------------------------------------------
 
+  assign lane_taken = lane_in_valid & lane_in_ready;
+
   echidna_dispatch_egress u_egress (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -186,6 +190,7 @@ module echidna_dispatch (
     .fifo_valid      (egress_fifo_valid),
     .fifo_data       (egress_fifo_data),
     .fifo_pop        (egress_fifo_pop),
+    .lane_taken      (lane_taken),
     .lane_out_valid  (lane_out_valid),
     .lane_out_ready  (lane_out_ready),
     .lane_out_data   (lane_out_data),

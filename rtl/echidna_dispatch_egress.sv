@@ -22,6 +22,7 @@ module echidna_dispatch_egress (
   input  logic [127:0] fifo_data,
   output logic         fifo_pop,
 
+  input  logic [3:0]   lane_taken,
   input  logic [3:0]   lane_out_valid,
   output logic [3:0]   lane_out_ready,
   input  logic [511:0] lane_out_data,
@@ -52,15 +53,12 @@ module echidna_dispatch_egress (
   logic         started_clk;
   logic         ready_clk;
   logic [3:0]   arrival;
-  logic         arrival_many;
-  logic [7:0]   arrival_block;
-  logic         arrival_clk;
   logic [3:0]   arrival_fault;
   logic         failed;
   logic [3:0]   result_full;
   logic [3:0]   result_error;
   logic [3:0]   result_clear;
-  logic [23:0]  result_tag;
+  logic [23:0]  result_count;
   logic [511:0] result_data;
 
   echidna_clock_gate u_started_gate (
@@ -96,36 +94,98 @@ module echidna_dispatch_egress (
   end
 
   // Lane order check
-  // A result on another lane than expected, together with another result, or
-  // on a lane that still holds one is a fault. A held result is never
-  // overwritten, and each result keeps the block number it arrived as.
-  assign arrival      = lane_out_valid & lane_out_ready;
-  assign arrival_many = (arrival & (arrival - 4'd1)) != 4'd0;
+  // Each lane returns its result exactly 164 cycles after taking the block,
+  // so results must arrive in the order and in the groups in which the lanes
+  // took their blocks. The groups are recorded as lane masks, at most 24 at a
+  // time (six blocks in flight in each lane). A result that arrives in
+  // another group, with no group recorded, or on a lane that still holds one
+  // is a fault, and a held result is never overwritten.
+  localparam int ORDER_DEPTH = 24;
 
-  echidna_clock_gate u_arrival_gate (
-    .clk       (clk),
-    .enable    (|arrival),
-    .test_en   (test_en),
-    .gated_clk (arrival_clk)
-  );
+  logic [4:0]  order_write;
+  logic [4:0]  order_read;
+  logic [4:0]  order_count;
+  logic        order_empty;
+  logic        order_full;
+  logic        order_push;
+  logic        order_pop;
+  logic [3:0]  order_head;
+  logic [95:0] order_mask;
+  logic        order_fault;
+  logic        order_clk;
 
-  always_ff @(posedge arrival_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arrival_block <= '0;
-    end else begin
-      arrival_block <= arrival_block + 8'd1;
+  assign arrival     = lane_out_valid & lane_out_ready;
+  assign order_empty = (order_count == 5'd0);
+  assign order_full  = (order_count == 5'(ORDER_DEPTH));
+  assign order_push  = (|lane_taken) & (~order_full | (|arrival));
+  assign order_pop   = (|arrival) & ~order_empty;
+  assign order_fault = ((|arrival) & (order_empty | (order_head != arrival))) | ((|lane_taken) & ~order_push);
+
+  always_comb begin
+    order_head = '0;
+    for (int e = 0; e < ORDER_DEPTH; e++) begin
+      order_head = order_head | (order_mask[4*e +: 4] & {4{order_read == 5'(e)}});
     end
   end
 
+  echidna_clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (order_push | order_pop),
+    .test_en   (test_en),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read  <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= (order_write == 5'(ORDER_DEPTH - 1)) ? 5'd0 : order_write + 5'd1;
+      end
+      if (order_pop) begin
+        order_read <= (order_read == 5'(ORDER_DEPTH - 1)) ? 5'd0 : order_read + 5'd1;
+      end
+      order_count <= order_count + {4'd0, order_push} - {4'd0, order_pop};
+    end
+  end
+
+  for (genvar e = 0; e < ORDER_DEPTH; e++) begin : g_order
+    logic       entry_clk;
+    logic [3:0] entry;
+
+    echidna_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (order_push & (order_write == 5'(e))),
+      .test_en   (test_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= lane_taken;
+      end
+    end
+
+    assign order_mask[4*e +: 4] = entry;
+  end
+
+  // Held results
+  // A lane's arrival count names the block it holds, because each lane gets
+  // every fourth block of a unit.
   for (genvar i = 0; i < 4; i++) begin : g_result
     logic         data_clk;
     logic         flag_clk;
+    logic         count_clk;
     logic [127:0] data;
     logic         error;
-    logic [5:0]   tag;
+    logic [5:0]   count;
     logic         full;
 
-    assign arrival_fault[i] = arrival[i] & ((arrival_block[1:0] != 2'(i)) | arrival_many | full);
+    assign arrival_fault[i] = arrival[i] & full;
 
     echidna_clock_gate u_data_gate (
       .clk       (clk),
@@ -138,11 +198,24 @@ module echidna_dispatch_egress (
       if (!rst_n) begin
         data  <= '0;
         error <= 1'b0;
-        tag   <= '0;
       end else begin
         data  <= lane_out_data[128*i +: 128];
         error <= lane_out_error[i];
-        tag   <= arrival_block[7:2];
+      end
+    end
+
+    echidna_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (arrival[i]),
+      .test_en   (test_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 6'd1;
       end
     end
 
@@ -163,7 +236,7 @@ module echidna_dispatch_egress (
 
     assign result_data[128*i +: 128] = data;
     assign result_error[i]           = error;
-    assign result_tag[6*i +: 6]      = tag;
+    assign result_count[6*i +: 6]    = count;
     assign result_full[i]            = full;
   end
 
@@ -257,7 +330,7 @@ module echidna_dispatch_egress (
   logic [7:0]   drain_block;
   logic [1:0]   drain_word;
   logic [9:0]   drain_shadow;
-  logic [5:0]   drain_tag;
+  logic [5:0]   drain_count;
   logic         drain_fault;
   logic         receiving;
   logic         skip;
@@ -330,9 +403,9 @@ module echidna_dispatch_egress (
 
   // Drain check
   // The drain position is counted twice, and a drained result must be held
-  // and carry the block number being written. An upset in either counter is
-  // thus caught at the first word it would misplace or whiten with the wrong
-  // T(j), and that word is written as zero.
+  // by a lane whose arrival count has just passed the block being written. An
+  // upset in any of these counters is thus caught at the first word it would
+  // misplace or whiten with the wrong T(j), and that word is written as zero.
   echidna_clock_gate u_shadow_gate (
     .clk       (clk),
     .enable    (drain),
@@ -350,14 +423,14 @@ module echidna_dispatch_egress (
 
   always_comb begin
     case (drain_block[1:0])
-      2'd0:    drain_tag = result_tag[5:0];
-      2'd1:    drain_tag = result_tag[11:6];
-      2'd2:    drain_tag = result_tag[17:12];
-      default: drain_tag = result_tag[23:18];
+      2'd0:    drain_count = result_count[5:0];
+      2'd1:    drain_count = result_count[11:6];
+      2'd2:    drain_count = result_count[17:12];
+      default: drain_count = result_count[23:18];
     endcase
   end
 
-  assign drain_fault = drain & (~result_full[drain_block[1:0]] | (drain_tag != drain_block[7:2]) | (drain_shadow != {drain_block, drain_word}));
+  assign drain_fault = drain & (~result_full[drain_block[1:0]] | (drain_count != drain_block[7:2] + 6'd1) | (drain_shadow != {drain_block, drain_word}));
 
   // Fail closed
   // After a lane order or drain fault every block is written as zero and the
@@ -366,7 +439,7 @@ module echidna_dispatch_egress (
   // Only a core reset clears the state.
   echidna_clock_gate u_failed_gate (
     .clk       (clk),
-    .enable    (~failed & ((|arrival_fault) | drain_fault)),
+    .enable    (~failed & ((|arrival_fault) | order_fault | drain_fault)),
     .test_en   (test_en),
     .gated_clk (failed_clk)
   );

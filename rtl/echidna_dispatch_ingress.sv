@@ -446,8 +446,10 @@ module echidna_dispatch_ingress (
   assign release_slot[0] = ~head & (pass | (stage3_valid & stage3_last));
   assign release_slot[1] = head & (pass | (stage3_valid & stage3_last));
 
-  // Block j goes to lane j mod 4, so a block is read only once its lane
-  // register has been handed over.
+  // Block j goes to lane j mod 4. Blocks are read in order, each only once
+  // its lane register has been handed over, so a lane takes block j + 4 at
+  // least eight cycles after blocks 0 to j have all been taken. The egress
+  // relies on this to hold one result per lane.
   assign issue = dispatching & ~issue_done & ((issue_word != 2'd0) | ~lane_busy[issue_block[1:0]]);
 
   assign dispatch_load = begin_unit | issue | (stage3_valid & stage3_last);
@@ -692,30 +694,24 @@ module echidna_dispatch_ingress (
   // Lane links
   // --------------------------------------------------------------------------
 
-  logic [3:0] lane_full;
-  logic [1:0] turn;
   logic [3:0] handshake;
   logic [3:0] busy_set;
   logic [3:0] full_set;
   logic [3:0] lane_busy_next;
-  logic [3:0] lane_full_next;
   logic [3:0] lane_valid_next;
-  logic [1:0] turn_next;
   logic       lanes_clk;
 
   assign handshake = lane_in_valid & lane_in_ready;
 
+  // Each lane sees valid as soon as its block is in the link register and
+  // takes it in its own slot turn. Waiting for the other lanes would cost a
+  // lane its turn, and the five-cycle loss would stay in its slot pattern.
   for (genvar i = 0; i < 4; i++) begin : g_lane_flags
     assign busy_set[i]        = issue & (issue_word == 2'd0) & (issue_block[1:0] == 2'(i));
     assign full_set[i]        = stage3_valid & (stage3_word == 2'd3) & (stage3_lane == 2'(i));
     assign lane_busy_next[i]  = (lane_busy[i] & ~handshake[i]) | busy_set[i];
-    assign lane_full_next[i]  = (lane_full[i] & ~handshake[i]) | full_set[i];
-    assign lane_valid_next[i] = lane_full_next[i] & (turn_next == 2'(i));
+    assign lane_valid_next[i] = (lane_in_valid[i] & ~handshake[i]) | full_set[i];
   end
-
-  // Only the lane whose turn it is sees valid, so blocks enter the lanes in
-  // order and their results come back in order.
-  assign turn_next = turn + {1'b0, |handshake};
 
   echidna_clock_gate u_lanes_gate (
     .clk       (clk),
@@ -727,14 +723,10 @@ module echidna_dispatch_ingress (
   always_ff @(posedge lanes_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_busy     <= '0;
-      lane_full     <= '0;
       lane_in_valid <= '0;
-      turn          <= '0;
     end else begin
       lane_busy     <= lane_busy_next;
-      lane_full     <= lane_full_next;
       lane_in_valid <= lane_valid_next;
-      turn          <= turn_next;
     end
   end
 

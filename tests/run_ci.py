@@ -28,14 +28,13 @@ STEPS = [
     ("four-state reset outputs", "sh tests/xcheck/run.sh"),
     ("mismatch fault at the top", "sh tests/fault/run.sh"),
     ("egress order fault at the top", "sh tests/fault/run.sh +case=order"),
+    ("rate after a K1 load", "sh tests/rate_after_load/run.sh"),
 ]
 
 
 # Tests that fail on the present design and stay in as listed misses. Each runs,
 # and its result is printed, but it does not fail the integration run.
-KNOWN_MISSES = [
-    ("rate after a K1 load (listed miss R14)", "sh tests/rate_after_load/run.sh"),
-]
+KNOWN_MISSES = []
 
 
 def verdict_ok(name, log_text):
