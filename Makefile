@@ -14,7 +14,7 @@ space   := $(empty) $(empty)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE ci check-duplicate lane-floorplan-check
+.PHONY: all FORCE ci check-duplicate lane-floorplan-check lane-routed-check ce-routed-check
 FORCE:
 
 all: lane
@@ -39,6 +39,16 @@ check-duplicate: $(LANE_BUILD)/synth/synth.v
 lane-floorplan-check: $(LANE_BUILD)/place/place.odb
 	$(PYTHON) tests/check_floorplan.py $(LANE_BUILD)/place/place.def --start-def $(LANE_BUILD)/scan/scan.def \
 		--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+# The same floorplan and scan checks on the routed layouts
+lane-routed-check: $(LANE_BUILD)/final/final.odb
+	$(PYTHON) tests/check_floorplan.py $(LANE_BUILD)/final/final.def --start-def $(LANE_BUILD)/scan/scan.def \
+		--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+ce-routed-check: $(CE_BUILD)/final/final.odb
+	$(PYTHON) tests/check_floorplan.py $(CE_BUILD)/final/final.def --settings $(CE_SETTINGS) \
+		--lef $(CE_LANE_LEF) $(foreach lef,$(CE_SRAM_LEFS),--lef $(lef)) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+	$(PYTHON) tests/check_tm2_spacing.py $(CE_BUILD)/final/final.def
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -148,7 +148,7 @@ $(CE_BUILD)/route/5_route.odb: $(CE_BUILD)/route/inputs.sha
 # ------------------------------------------------------------------------------
 
 $(CE_BUILD)/final/inputs.sha: $(CE_BUILD)/route/5_route.odb FORCE
-	@$(STAMP) $@ $< $(CE_LATE_INPUTS) flow/ce/final.tcl flow/ce/long_paths.tcl
+	@$(STAMP) $@ $< $(CE_LATE_INPUTS) flow/ce/final.tcl flow/ce/long_paths.tcl flow/common/parasitics.tcl flow/common/extract.tcl
 
 $(CE_BUILD)/final/final.odb: $(CE_BUILD)/final/inputs.sha
 	$(CE_LATE_ENV) CE_TREE_BUILT=1 CE_DB=$(CURDIR)/$(CE_BUILD)/route/5_route.odb CE_RESULTS=$(CURDIR)/$(@D) \
@@ -182,21 +182,31 @@ $(CE_BUILD)/final/final.gds: $(CE_BUILD)/final/final.odb $(filter %.gds,$(CE_LAN
 # ------------------------------------------------------------------------------
 
 # Each lane's routed netlist and parasitics stand in for its timing view, read
-# under the lane's instance path, one corner a session. Wires are the flow's
-# nominal extraction at both corners.
+# under the lane's instance path, one corner and mode a session. Both levels'
+# wires come from the extraction that sign-off also uses. Any register to
+# register miss, or a driver without parasitics, fails the target.
 CE_LANE_FINAL := build/echidna_lane/final
+CE_FLAT_RUNS  := func:slow func:fast shift:slow shift:fast
 
-ce-flat: $(CE_BUILD)/flat/summary.rpt
+ce-flat: $(CE_BUILD)/flat/passed
 
-$(CE_BUILD)/flat/summary.rpt: $(CE_BUILD)/final/final.odb flow/ce/flat_timing.tcl
-	mkdir -p $(@D)
-	$(foreach corner,slow fast, \
-		CE_CORNER=$(corner) CE_RESULTS=$(CURDIR)/$(@D) CE_SDC=$(CURDIR)/$(CE_FUNC_SDC) \
+$(CE_BUILD)/flat/inputs.sha: $(CE_BUILD)/final/final.odb FORCE
+	@$(STAMP) $@ $(CE_BUILD)/final/final.v $(CE_BUILD)/final/final.spef $(CE_LANE_FINAL)/final.v \
+		$(CE_LANE_FINAL)/final.spef $(CE_FUNC_SDC) $(CE_SHIFT_SDC) flow/ce/flat_timing.tcl
+
+$(CE_BUILD)/flat/passed: $(CE_BUILD)/flat/inputs.sha
+	rm -f $@ $(@D)/summary.rpt
+	$(foreach run,$(CE_FLAT_RUNS), \
+		CE_MODE=$(word 1,$(subst :, ,$(run))) CE_CORNER=$(word 2,$(subst :, ,$(run))) CE_RESULTS=$(CURDIR)/$(@D) \
+		CE_SDC=$(CURDIR)/constraints/echidna_ce.$(word 1,$(subst :, ,$(run))).sdc \
 		CE_NETLIST=$(CURDIR)/$(CE_BUILD)/final/final.v CE_SPEF=$(CURDIR)/$(CE_BUILD)/final/final.spef \
 		CE_LANE_NETLIST=$(CURDIR)/$(CE_LANE_FINAL)/final.v CE_LANE_SPEF=$(CURDIR)/$(CE_LANE_FINAL)/final.spef \
-		$(call run_pnr,flow/ce/flat_timing.tcl,$(@D)/flat_$(corner).log) &&) true
-	grep -h 'flat timing:' $(@D)/flat_slow.log $(@D)/flat_fast.log > $@
-	cat $@
+		$(call run_pnr,flow/ce/flat_timing.tcl,$(@D)/flat_$(subst :,_,$(run)).log) &&) true
+	grep -h '^flat timing:' $(foreach run,$(CE_FLAT_RUNS),$(@D)/flat_$(subst :,_,$(run)).log) > $(@D)/summary.rpt
+	cat $(@D)/summary.rpt
+	test $$(wc -l < $(@D)/summary.rpt) -eq 4
+	! grep -E '(setup|hold) -[0-9]' $(@D)/summary.rpt
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Floorplan and grid checks of the placed top

@@ -5,6 +5,7 @@
 
 source $::env(CE_FLOW)/read.tcl
 source $::env(CE_FLOW)/reports.tcl
+source $::env(CE_COMMON)/parasitics.tcl
 source $::env(CE_PLAN)
 set results $::env(CE_RESULTS)
 
@@ -30,8 +31,10 @@ write_verilog $results/final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
+set macro_lefs [lmap sram $srams { string cat $kit/sg13g2_sram/lef/$sram.lef }]
+lappend macro_lefs $::env(CE_LANE_LEF)
+read_routed_parasitics $results $macro_lefs
+file rename -force $results/extract.spef $results/final.spef
 write_timing_reports $results
 report_clock_skew > $results/skew.rpt
 source $::env(CE_FLOW)/long_paths.tcl
