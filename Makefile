@@ -14,7 +14,8 @@ space   := $(empty) $(empty)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE ci check-duplicate lane-floorplan-check lane-routed-check ce-routed-check
+.PHONY: all FORCE ci signoff check-duplicate lane-floorplan-check lane-routed-check ce-routed-check \
+        lane-scan-shift ce-scan-shift
 FORCE:
 
 all: lane
@@ -49,6 +50,28 @@ ce-routed-check: $(CE_BUILD)/final/final.odb
 	$(PYTHON) tests/check_floorplan.py $(CE_BUILD)/final/final.def --settings $(CE_SETTINGS) \
 		--lef $(CE_LANE_LEF) $(foreach lef,$(CE_SRAM_LEFS),--lef $(lef)) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 	$(PYTHON) tests/check_tm2_spacing.py $(CE_BUILD)/final/final.def
+
+# Scan shift through every chain of the routed netlists, with the self-test
+# that sees it fail on altered chains
+lane-scan-shift: $(LANE_BUILD)/final/final.odb
+	sh tests/scan_shift/run.sh lane --self-test
+
+ce-scan-shift: $(CE_BUILD)/final/final.odb $(LANE_BUILD)/final/final.odb
+	sh tests/scan_shift/run.sh ce --self-test
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels rebuilt to GDS from the committed files, the project's own
+# checks on the routed layouts, then a whole sign-off run of the lane and of
+# the top, whose levels check reads the lane's run. It runs outside CI, and
+# both runs are made even when the first one fails.
+signoff: lane lane-routed-check lane-scan-shift ce ce-routed-check ce-flat ce-scan-shift
+	sh tests/xcheck/run.sh
+	signoff run signoff/echidna_lane.toml -j 8; lane=$$?; \
+	signoff run signoff/echidna_ce.toml -j 8; top=$$?; \
+	test $$lane -eq 0 && test $$top -eq 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration
