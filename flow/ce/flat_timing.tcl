@@ -39,16 +39,25 @@ foreach lane $lanes {
 
 # A net left without wires would time as ideal, so every driver must be
 # annotated.
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
-if {![regexp {unannotated[^0-9]*([0-9]+)} $annotation -> unannotated]} {
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
     error "no count of unannotated drivers in the annotation report"
 }
-if {![regexp {partially[^0-9]*([0-9]+)} $annotation -> partial]} {
+if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
     error "no count of partly annotated drivers in the annotation report"
 }
-if {$unannotated > 0 || $partial > 0} {
-    error "$unannotated drivers without parasitics and $partial in part"
+
+# A driver whose output reaches no net has nothing to annotate. The lane
+# holds six such buffers, left from its tied scan outputs when the chains
+# took them over.
+set open_outputs 0
+foreach {- pin} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+    if {[llength [get_nets -quiet -of_objects [get_pins $pin]]] == 0} { incr open_outputs }
+}
+puts "drivers with an open output: $open_outputs"
+if {$unannotated - $open_outputs > 0 || $partial > 0} {
+    error "[expr {$unannotated - $open_outputs}] drivers without parasitics and $partial in part"
 }
 
 # ------------------------------------------------------------------------------
@@ -67,7 +76,7 @@ report_checks -from $registers -to $registers -path_delay min -group_path_count 
 proc worst {side registers} {
     set ends [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1]
     if {[llength $ends] == 0} { error "no $side path between registers" }
-    return [expr {min([join [lmap end $ends { $end slack }] ,]) * 1e9}]
+    return [expr {[tcl::mathfunc::min {*}[lmap end $ends { $end slack }]] * 1e9}]
 }
 set setup [worst max $registers]
 set hold  [worst min $registers]
