@@ -28,6 +28,8 @@ STEPS = [
     ("four-state reset outputs", "sh tests/xcheck/run.sh"),
     ("mismatch fault at the top", "sh tests/fault/run.sh"),
     ("egress order fault at the top", "sh tests/fault/run.sh +case=order"),
+    ("dropped lane result at the top", "sh tests/fault/run.sh +case=drop"),
+    ("extra lane result at the top", "sh tests/fault/run.sh +case=extra"),
     ("rate after a K1 load", "sh tests/rate_after_load/run.sh"),
 ]
 

@@ -49,6 +49,12 @@ module echidna_ce_fault_tb;
 
   localparam int FAULT_LANE = 1;
 
+  // Lane 1 results 0 to 63 belong to unit 0, so result 96 is block 129 of unit 1.
+  // The extra result is placed halfway between two results of the lane.
+  localparam int FAULT_RESULT = 96;
+  localparam int EXTRA_GAP    = 16;
+  localparam int SETTLE       = 200;
+
   int expect_count = 1;
   int lane_blocks = 0;
   int lane_errors = 0;
@@ -105,8 +111,90 @@ module echidna_ce_fault_tb;
   endtask
 
   // ==========================================================================
+  // Lane 1 results at the egress
+  // ==========================================================================
+
+  int           egress_results = 0;
+  longint       fault_cycle = 0;
+  logic [127:0] extra_data;
+
+  always @(posedge clk) begin
+    if (dut.u_dispatch.u_egress.lane_out_valid[FAULT_LANE] && dut.u_dispatch.u_egress.lane_out_ready[FAULT_LANE])
+      egress_results++;
+  end
+
+  // The simulator keeps a released value on the link until the lane next drives it, which
+  // showed as a second extra result. The link is therefore forced to the lane's own
+  // outputs before it is released.
+  task automatic restore_link();
+    force dut.lane_out_valid[FAULT_LANE] = dut.u_lane1.out_valid;
+    force dut.lane_out_data[128*FAULT_LANE +: 128] = dut.u_lane1.out_data;
+    force dut.lane_out_error[FAULT_LANE] = dut.u_lane1.out_error;
+    release dut.lane_out_valid[FAULT_LANE];
+    release dut.lane_out_data[128*FAULT_LANE +: 128];
+    release dut.lane_out_error[FAULT_LANE];
+  endtask
+
+  // Only the link to the egress is forced. The lane sees out_ready high, so its own state is
+  // the same whether or not the result reaches the egress.
+  task automatic suppress_result();
+    while (egress_results < FAULT_RESULT)
+      u_env.wait_cycles(1);
+    do
+      @(negedge clk);
+    while (dut.u_lane1.out_valid !== 1'b1);
+    if (dut.u_dispatch.u_egress.lane_out_ready[FAULT_LANE] !== 1'b1)
+      u_env.report($sformatf("lane %0d out_ready low in the cycle of the suppressed result", FAULT_LANE));
+    force dut.lane_out_valid[FAULT_LANE] = 1'b0;
+    fault_cycle = u_env.cycle;
+    @(negedge clk);
+    restore_link();
+  endtask
+
+  task automatic add_result();
+    extra_data = {$urandom, $urandom, $urandom, $urandom} | 128'd1;
+    while (egress_results < FAULT_RESULT)
+      u_env.wait_cycles(1);
+    repeat (EXTRA_GAP)
+      @(negedge clk);
+    if (dut.u_lane1.out_valid !== 1'b0)
+      u_env.report($sformatf("lane %0d has a result due in the cycle of the extra one", FAULT_LANE));
+    force dut.lane_out_valid[FAULT_LANE] = 1'b1;
+    force dut.lane_out_data[128*FAULT_LANE +: 128] = extra_data;
+    force dut.lane_out_error[FAULT_LANE] = 1'b0;
+    fault_cycle = u_env.cycle;
+    @(negedge clk);
+    restore_link();
+  endtask
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
+
+  // A core reset clears the fault. Keys are refused for an enabled context, so the
+  // context is disabled while they are loaded again.
+  task automatic clean_after_reset(input int earlier_units);
+    output_unit unit;
+
+    u_env.reset_core(200.0);
+    u_env.wait_cycles(4);
+    u_env.seed_words(20);
+    u_env.wait_seeded();
+    u_env.set_enable(16'h0000);
+    u_env.prepare_context(3);
+    u_env.wait_keys(16'h0008, 16'h0008);
+    u_env.set_enable(16'h0008);
+    u_env.send_unit(4'd3, 1'b0);
+    u_env.wait_idle();
+
+    if (u_env.done_units.size() != earlier_units + 1) begin
+      u_env.report("no unit came out after the core reset");
+    end else begin
+      unit = u_env.done_units[earlier_units];
+      if (unit.refused_seen || unit.dropped_blocks.size() != 0)
+        u_env.report("the unit after the core reset was not processed cleanly");
+    end
+  endtask
 
   task automatic lane_mismatch();
     output_unit first;
@@ -181,26 +269,79 @@ module echidna_ce_fault_tb;
     if (u_env.alarm_pulses != 0)
       u_env.report($sformatf("%0d alarm pulses, expected none", u_env.alarm_pulses));
 
-    // A core reset clears the fault. Keys are refused for an enabled context, so the
-    // context is disabled while they are loaded again.
-    u_env.reset_core(200.0);
-    u_env.wait_cycles(4);
-    u_env.seed_words(20);
-    u_env.wait_seeded();
-    u_env.set_enable(16'h0000);
-    u_env.prepare_context(3);
-    u_env.wait_keys(16'h0008, 16'h0008);
-    u_env.set_enable(16'h0008);
-    u_env.send_unit(4'd3, 1'b0);
+    clean_after_reset(4);
+  endtask
+
+  task automatic lane_result_fault(input bit extra);
+    output_unit unit;
+    int         expected_results;
+    int         fault_block;
+    int         taken;
+
+    u_env.alarm_allowed = 1'b1;
+    for (int i = 0; i < 4; i++)
+      u_env.send_unit(4'd3, 1'(i));
+    fault_block = 4 * (FAULT_RESULT % 64) + FAULT_LANE;
+    if (extra) begin
+      add_result();
+      u_env.note($sformatf("extra result on lane %0d at cycle %0d, between blocks %0d and %0d of unit %0d",
+                           FAULT_LANE, fault_cycle, fault_block - 4, fault_block, FAULT_RESULT / 64));
+    end else begin
+      suppress_result();
+      u_env.note($sformatf("lane %0d result suppressed at cycle %0d, block %0d of unit %0d", FAULT_LANE,
+                           fault_cycle, fault_block, FAULT_RESULT / 64));
+    end
     u_env.wait_idle();
 
-    if (u_env.done_units.size() != 5) begin
-      u_env.report("no unit came out after the core reset");
-    end else begin
-      unit = u_env.done_units[4];
-      if (unit.refused_seen || unit.dropped_blocks.size() != 0)
-        u_env.report("the unit after the core reset was not processed cleanly");
+    // After the fault the drain stops waiting, so units can leave while the lanes still
+    // hold blocks. The results are counted once lane 1 has been idle for longer than
+    // its latency.
+    taken = -1;
+    while (taken != lane_blocks) begin
+      taken = lane_blocks;
+      u_env.wait_cycles(SETTLE);
     end
+    expected_results = extra ? lane_blocks + 1 : lane_blocks - 1;
+    u_env.note($sformatf("lane %0d took %0d blocks, the egress saw %0d results", FAULT_LANE, lane_blocks,
+                         egress_results));
+    if (egress_results != expected_results)
+      u_env.report($sformatf("the egress saw %0d results of lane %0d, expected %0d", egress_results, FAULT_LANE,
+                             expected_results));
+
+    // Units that started leaving before the fault are exact, all later ones are zero.
+    if (u_env.done_units.size() != 4) begin
+      u_env.report($sformatf("%0d units came out, expected 4", u_env.done_units.size()));
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        unit = u_env.done_units[i];
+        u_env.note($sformatf("unit %0d error %0d, %0d zero blocks, beats from cycle %0d to %0d", i,
+                             unit.refused_seen, unit.dropped_blocks.size(), unit.first_cycle, unit.last_cycle));
+        if (unit.first_cycle < fault_cycle) begin
+          if (i >= FAULT_RESULT / 64)
+            u_env.report($sformatf("unit %0d started leaving before its own fault", i));
+          if (unit.refused_seen || unit.dropped_blocks.size() != 0)
+            u_env.report($sformatf("unit %0d ahead of the fault was not processed cleanly", i));
+        end else if (unit.first_cycle < fault_cycle + longint'(SETTLE)) begin
+          u_env.report($sformatf("unit %0d started leaving %0d cycles after the fault, too close to judge", i,
+                                 unit.first_cycle - fault_cycle));
+        end else begin
+          if (i < FAULT_RESULT / 64)
+            u_env.report($sformatf("unit %0d started leaving after the fault", i));
+          if (!unit.refused_seen)
+            u_env.report($sformatf("unit %0d left with its error bit clear after the fault", i));
+          if (unit.dropped_blocks.size() != 256)
+            u_env.report($sformatf("unit %0d has %0d zero blocks, expected 256", i, unit.dropped_blocks.size()));
+        end
+      end
+    end
+    if (u_env.alarm_pulses != 0)
+      u_env.report($sformatf("%0d alarm pulses, expected none", u_env.alarm_pulses));
+
+    // The counts are read before the core reset clears them.
+    u_env.wait_ns(1500);
+    u_env.check_registers();
+
+    clean_after_reset(4);
   endtask
 
   initial begin
@@ -221,6 +362,10 @@ module echidna_ce_fault_tb;
       lane_mismatch();
     else if (fault_case == "order")
       egress_order();
+    else if (fault_case == "drop")
+      lane_result_fault(1'b0);
+    else if (fault_case == "extra")
+      lane_result_fault(1'b1);
     else
       u_env.report($sformatf("unknown case %s", fault_case));
 
