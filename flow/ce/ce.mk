@@ -192,12 +192,13 @@ ce-flat: $(CE_BUILD)/flat/passed
 
 $(CE_BUILD)/flat/inputs.sha: $(CE_BUILD)/final/final.odb FORCE
 	@$(STAMP) $@ $(CE_BUILD)/final/final.v $(CE_BUILD)/final/final.spef $(CE_LANE_FINAL)/final.v \
-		$(CE_LANE_FINAL)/final.spef $(CE_FUNC_SDC) $(CE_SHIFT_SDC) flow/ce/flat_timing.tcl
+		$(CE_LANE_FINAL)/final.spef $(CE_FUNC_SDC) $(CE_SHIFT_SDC) flow/ce/flat_timing.tcl flow/common/parasitics.tcl
 
 $(CE_BUILD)/flat/passed: $(CE_BUILD)/flat/inputs.sha
 	rm -f $@ $(@D)/summary.rpt
 	$(foreach run,$(CE_FLAT_RUNS), \
 		CE_MODE=$(word 1,$(subst :, ,$(run))) CE_CORNER=$(word 2,$(subst :, ,$(run))) CE_RESULTS=$(CURDIR)/$(@D) \
+		CE_COMMON=$(CURDIR)/flow/common \
 		CE_SDC=$(CURDIR)/constraints/echidna_ce.$(word 1,$(subst :, ,$(run))).sdc \
 		CE_NETLIST=$(CURDIR)/$(CE_BUILD)/final/final.v CE_SPEF=$(CURDIR)/$(CE_BUILD)/final/final.spef \
 		CE_LANE_NETLIST=$(CURDIR)/$(CE_LANE_FINAL)/final.v CE_LANE_SPEF=$(CURDIR)/$(CE_LANE_FINAL)/final.spef \

@@ -30,11 +30,16 @@ read_sdc $::env(CE_SDC)
 # Parasitics
 # ------------------------------------------------------------------------------
 
-read_spef $::env(CE_SPEF)
+# Each level's extraction is read with this corner's capacitance scale, as
+# sign-off reads it.
+source $::env(CE_COMMON)/parasitics.tcl
+write_corner_spef $::env(CE_SPEF) $corner $results/top_$corner.spef
+write_corner_spef $::env(CE_LANE_SPEF) $corner $results/lane_$corner.spef
+read_spef $results/top_$corner.spef
 set lanes [get_cells -filter "ref_name == echidna_lane" *]
 if {[llength $lanes] != 4} { error "found [llength $lanes] lane instances, expected 4" }
 foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $::env(CE_LANE_SPEF)
+    read_spef -path [get_full_name $lane] $results/lane_$corner.spef
 }
 
 # A net left without wires would time as ideal, so every driver must be

@@ -240,7 +240,7 @@ $(LANE_BUILD)/early/passed: $(LANE_BUILD)/early/inputs.sha
 LANE_VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 $(LANE_BUILD)/views/inputs.sha: $(LANE_BUILD)/final/final.odb FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/views.tcl $(LANE_BUILD)/final/final.spef
+	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/views.tcl $(LANE_BUILD)/final/final.spef $(LANE_EXTRACT)
 
 # The views are written without the driving cells, which would add the slow
 # corner's input buffer to every arc. The scan enable is left free, so that
