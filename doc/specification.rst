@@ -721,6 +721,23 @@ again on the updated kit with the same limits. The added capacitance is
 expected to hit the long buses around the notch corner first, which is why
 they keep the slack of Section 10.
 
+11.1 Freeze
+------------
+
+The RTL is frozen at commit 8df5012, the last change that a run or a
+failing test called for (review finding R14). Later RTL changes need a
+reason from a report, a review or a failing test. The outlines below join
+the specification's limits at the freeze. They are given as the placement
+figures of sign-off report them, where the top's die is its bounding box.
+
+=============  =================  ==================  ===============================================
+Level          Width (um)         Height (um)         Area (um2)
+=============  =================  ==================  ===============================================
+echidna_lane   775.68             2,211.30            1,715,261
+echidna_ce     5,214.40           2,842.32            14,820,993 (the L itself 10,374,613, with a
+                                                      notch of 1,983.84 x 2,241.30 um)
+=============  =================  ==================  ===============================================
+
 12 Stated limits
 ================
 
@@ -761,3 +778,16 @@ The design has the following known limits and weaknesses:
   more than about 20 cycles behind, and a key write can hold a lane off.
   No lane was seen to settle into a slower pattern in simulation of K1
   loads under full-rate input.
+* An extra result from a lane is taken as that lane's real result when it
+  arrives while that lane is the only one due and its result register is
+  empty. The fault is seen only when the real result arrives, one to three
+  cycles later in simulation, and the wrong data may by then be written to
+  the egress buffer. The unit then leaves as zero, as long as the fault is
+  seen before the unit starts to leave, which was the case in every run but
+  is not proven.
+* After an egress fault the failed units leave as zero before the lanes
+  have returned all their blocks, so a context counts as idle while blocks
+  of it are still in a lane. A key load for that context can then go ahead,
+  which the rule of the ECHIDNA-CE Interface Specification, Section 10,
+  forbids. The output stays zero until a core reset, so no wrong data
+  leaves.

@@ -120,6 +120,36 @@ before any hold repair.
      - 0
      - 720,690
      - ``lane_r07_signoff.rst``
+   * - lane-r10
+     - second
+     - GDS, sign-off
+     - -0.812
+     - -66.26
+     - passes
+     - not kept
+     - 0
+     - 721,070
+     - ``lane_r10_extraction.rst``
+   * - lane-r11a-d
+     - second
+     - GDS, flow only
+     - -1.382 to -0.068
+     - see record
+     - -0.001 to +0.045
+     - not kept
+     - 0
+     - not kept
+     - ``lane_r10_extraction.rst``
+   * - lane-r12
+     - second
+     - GDS, sign-off
+     - +0.115
+     - 0.000
+     - +0.057
+     - not kept
+     - 0
+     - 708,170
+     - ``lane_r10_extraction.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
