@@ -65,13 +65,19 @@ ce-scan-shift: $(CE_BUILD)/final/final.odb $(LANE_BUILD)/final/final.odb
 
 # Both levels rebuilt to GDS from the committed files, the project's own
 # checks on the routed layouts, then a whole sign-off run of the lane and of
-# the top, whose levels check reads the lane's run. It runs outside CI, and
-# both runs are made even when the first one fails.
-signoff: lane lane-routed-check lane-scan-shift ce ce-routed-check ce-flat ce-scan-shift
-	sh tests/xcheck/run.sh
-	signoff run signoff/echidna_lane.toml -j 8; lane=$$?; \
-	signoff run signoff/echidna_ce.toml -j 8; top=$$?; \
-	test $$lane -eq 0 && test $$top -eq 0
+# the top, whose levels check reads the lane's run. It runs outside CI. Every
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did.
+SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift
+
+signoff: lane ce
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	sh tests/xcheck/run.sh || failed="$$failed xcheck"; \
+	signoff run signoff/echidna_lane.toml -j 8 || failed="$$failed signoff-lane"; \
+	signoff run signoff/echidna_ce.toml -j 8 || failed="$$failed signoff-ce"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ------------------------------------------------------------------------------
 # Continuous integration

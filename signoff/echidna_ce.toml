@@ -92,15 +92,6 @@ from   = ["u_ring.u_enable_crossing.request", "u_ring.u_enable_crossing.acknowle
           "u_ring.u_status_crossing.request", "u_ring.u_status_crossing.acknowledge"]
 reason = "request and acknowledge of the two four-phase handshakes, each into a two-flop synchronizer"
 
-# Each lane gates its scan outputs with scan_en, so they stay low in
-# functional mode and the lane's views give them no clock.
-[[crossing]]
-scheme = "static"
-modes  = ["func"]
-from   = ["u_lane*.scan_out"]
-to     = ["scan_out"]
-reason = "each lane holds its scan outputs low while scan_en is low, which functional mode holds"
-
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_enable_crossing.held_data", "u_ring.u_status_crossing.held_data"]
