@@ -62,8 +62,19 @@ $(CE_BUILD)/synth/synth.v: $(CE_BUILD)/synth/inputs.sha
 
 CE_FLOORPLAN_INPUTS := flow/ce/floorplan.py flow/ce/floorplan.tcl flow/ce/pdn.tcl flow/common/scan_swap.tcl
 
-$(CE_BUILD)/floorplan/inputs.sha: $(CE_BUILD)/synth/synth.v FORCE
-	@$(STAMP) $@ $< $(CE_FUNC_SDC) $(CE_SETTINGS) $(CE_LANE_LEF) $(CE_STAGE_TCL) $(CE_FLOORPLAN_INPUTS)
+# The lane's abstract gives each pin's gate area on the layer through which
+# the lane joins it (LAYER Metal4), and the router's antenna check then takes
+# a top-level Metal3 run into the pin as harmless. Sign-off counts the gate
+# on every layer, so the top's flow reads a copy without that qualifier.
+CE_LANE_FLOW_LEF := $(CE_BUILD)/lane/echidna_lane.lef
+
+$(CE_LANE_FLOW_LEF): $(CE_LANE_LEF)
+	mkdir -p $(@D)
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@
+	! grep -q 'ANTENNAGATEAREA .* LAYER' $@
+
+$(CE_BUILD)/floorplan/inputs.sha: $(CE_BUILD)/synth/synth.v $(CE_LANE_FLOW_LEF) FORCE
+	@$(STAMP) $@ $< $(CE_FUNC_SDC) $(CE_SETTINGS) $(CE_LANE_LEF) $(CE_LANE_FLOW_LEF) $(CE_STAGE_TCL) $(CE_FLOORPLAN_INPUTS)
 
 $(CE_BUILD)/floorplan/1_floorplan.odb: $(CE_BUILD)/floorplan/inputs.sha
 	$(PYTHON) flow/ce/floorplan.py --settings $(CE_SETTINGS) --lane-lef $(CE_LANE_LEF) \
@@ -71,7 +82,7 @@ $(CE_BUILD)/floorplan/1_floorplan.odb: $(CE_BUILD)/floorplan/inputs.sha
 		> $(@D)/plan.rpt || { cat $(@D)/plan.rpt; exit 1; }
 	cat $(@D)/plan.rpt
 	$(CE_ENV) CE_NETLIST=$(CURDIR)/$(CE_BUILD)/synth/synth.v CE_RESULTS=$(CURDIR)/$(@D) \
-		$(call run_pnr,flow/ce/floorplan.tcl,$(@D)/floorplan.log)
+		CE_LANE_FLOW_LEF=$(abspath $(CE_LANE_FLOW_LEF)) $(call run_pnr,flow/ce/floorplan.tcl,$(@D)/floorplan.log)
 	$(PYTHON) flow/common/log_scan.py $(@D)/floorplan.log $(PNR_SDC_FAULTS) --need 'flops swapped'
 	EXTRA_LEFS=$(abspath $(CE_LANE_LEF)) $(call picture,$(@D)/1_floorplan.def,$(@D)/floorplan.png)
 

@@ -40,7 +40,11 @@ if {[info exists ::env(CE_DB)]} {
     foreach sram $srams {
         read_lef $kit/sg13g2_sram/lef/$sram.lef
     }
-    read_lef $::env(CE_LANE_LEF)
+    if {[info exists ::env(CE_LANE_FLOW_LEF)]} {
+        read_lef $::env(CE_LANE_FLOW_LEF)
+    } else {
+        read_lef $::env(CE_LANE_LEF)
+    }
     read_verilog $::env(CE_NETLIST)
     link_design echidna_ce
 }
