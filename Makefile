@@ -48,6 +48,7 @@ lane-routed-check: $(LANE_BUILD)/final/final.odb
 
 ce-routed-check: $(CE_BUILD)/final/final.odb
 	$(PYTHON) tests/check_floorplan.py $(CE_BUILD)/final/final.def --settings $(CE_SETTINGS) \
+		--lane-def $(LANE_BUILD)/final/final.def \
 		--lef $(CE_LANE_LEF) $(foreach lef,$(CE_SRAM_LEFS),--lef $(lef)) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 	$(PYTHON) tests/check_tm2_spacing.py $(CE_BUILD)/final/final.def
 

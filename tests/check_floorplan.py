@@ -333,17 +333,18 @@ class Netlist:
         return None
 
 
-def walk_chain(netlist, start_net, end_pin, misses, label):
+def walk_chain(netlist, start_net, end, misses, label):
+    """Scan flops from a net to the end key, a pin of the design or of a lane."""
     flops = []
     net = start_net
     seen = set()
     while True:
         def wanted(key):
-            if key == ("PIN", end_pin):
+            if key == end:
                 return True
             return key[0] != "PIN" and key[1] == "SCD" and SCAN_FLOPS.match(netlist.master(key[0])) is not None
         ahead = netlist.through(net, wanted)
-        if ("PIN", end_pin) in ahead:
+        if end in ahead:
             return flops
         scan = [key for key in ahead if key[1] == "SCD"]
         if len(scan) != 1:
@@ -365,7 +366,7 @@ def walk_chain(netlist, start_net, end_pin, misses, label):
 # Checks
 # ------------------------------------------------------------------------------
 
-def check(layout, masters, settings, misses, notes, start=None):
+def check(layout, masters, settings, misses, notes, start=None, lane_lengths=None):
     level = layout["design"]
     if level not in TARGETS:
         raise Unreadable(f"design {level} is neither echidna_ce nor echidna_lane")
@@ -524,7 +525,7 @@ def check(layout, masters, settings, misses, notes, start=None):
         if start is None or f"scan_out[{bit}]" not in layout["pins"]:
             misses.append(f"no scan_in[{bit}] or scan_out[{bit}] port")
             continue
-        flops = walk_chain(netlist, start["net"], f"scan_out[{bit}]", misses, f"chain {bit}")
+        flops = walk_chain(netlist, start["net"], ("PIN", f"scan_out[{bit}]"), misses, f"chain {bit}")
         if flops is None:
             continue
         clocks = {netlist.clock(inst) for inst in flops}
@@ -541,23 +542,44 @@ def check(layout, masters, settings, misses, notes, start=None):
             if inst in chained:
                 misses.append(f"{inst} is on chains {chained[inst]} and {bit}")
             chained[inst] = bit
-    loose = [name for name, component in components.items()
-             if SCAN_FLOPS.match(component["master"]) and name not in chained]
-    if loose:
-        misses.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+    # A lane's chain may take top flops ahead of it, which count with the
+    # lane's own flops against the limit.
     if level == "echidna_ce":
+        if lane_lengths is None:
+            misses.append("the lengths of the lane chains are unknown without the lane's DEF (--lane-def)")
+            lane_lengths = [0] * target["lane_chains"]
         for name, component in components.items():
             number = re.fullmatch(r"u_lane(\d)", name)
             if component["master"] != "echidna_lane" or not number:
                 continue
             for chain in range(target["lane_chains"]):
                 bit = int(number.group(1)) * target["lane_chains"] + chain
-                into = netlist.through(layout["pins"].get(f"scan_in[{bit}]", {}).get("net"),
-                                       lambda key: key == (name, f"scan_in[{chain}]"))
+                label = f"chain {bit} into {name}"
+                start = layout["pins"].get(f"scan_in[{bit}]")
+                ahead = None
+                if start is not None:
+                    ahead = walk_chain(netlist, start["net"], (name, f"scan_in[{chain}]"), misses, label)
                 out = netlist.through(netlist.net_of.get((name, f"scan_out[{chain}]")),
                                       lambda key: key == ("PIN", f"scan_out[{bit}]"))
-                if not into or not out:
+                if ahead is None or not out:
                     misses.append(f"chain {chain} of {name} does not pass through to scan_in and scan_out[{bit}]")
+                    continue
+                total = len(ahead) + lane_lengths[chain]
+                if ahead:
+                    notes.append(f"chain {bit}: {len(ahead)} top flops ahead of {name}, {total} in all")
+                if total > target["max_flops"]:
+                    misses.append(f"chain {bit} holds {total} flops with {name}'s own, over {target['max_flops']}")
+                clocks = {netlist.clock(inst) for inst in ahead}
+                if ahead and clocks != {"clk"}:
+                    misses.append(f"chain {bit} has top flops on {sorted(str(c) for c in clocks)} ahead of {name}")
+                for inst in ahead:
+                    if inst in chained:
+                        misses.append(f"{inst} is on chains {chained[inst]} and {bit}")
+                    chained[inst] = bit
+    loose = [name for name, component in components.items()
+             if SCAN_FLOPS.match(component["master"]) and name not in chained]
+    if loose:
+        misses.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
 
     # Flow settings
     if settings is not None:
@@ -622,12 +644,29 @@ def check_settings(settings, target, misses):
         misses.append(f"settings turn the SRAMs to {value('macros', 'sram_orientation')}, whose pins do not face up")
 
 
+def lane_chain_lengths(lane, masters):
+    """Flops on each chain of the lane's own layout, which must be complete."""
+    netlist = Netlist(lane, masters)
+    lengths = []
+    for chain in range(TARGETS["echidna_ce"]["lane_chains"]):
+        start = lane["pins"].get(f"scan_in[{chain}]")
+        if start is None:
+            raise Unreadable(f"the lane's DEF has no scan_in[{chain}]")
+        problems = []
+        flops = walk_chain(netlist, start["net"], ("PIN", f"scan_out[{chain}]"), problems, f"lane chain {chain}")
+        if flops is None:
+            raise Unreadable(f"the lane's chain {chain} can't be traced: {problems[0]}")
+        lengths.append(len(flops))
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed DEF of echidna_ce or echidna_lane")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros")
     parser.add_argument("--settings", help="flow settings of the top (TOML)")
     parser.add_argument("--start-def", help="scan-swapped floorplan DEF of the lane, for its starting utilization")
+    parser.add_argument("--lane-def", help="routed DEF of the lane, for the lengths of its chains at the top")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -643,7 +682,8 @@ def main():
                 settings = tomllib.load(handle)
         layout = read_def(args.def_file)
         start = read_def(args.start_def) if args.start_def else None
-        check(layout, masters, settings, misses, notes, start)
+        lane_lengths = lane_chain_lengths(read_def(args.lane_def), masters) if args.lane_def else None
+        check(layout, masters, settings, misses, notes, start, lane_lengths)
     except (OSError, Unreadable, tomllib.TOMLDecodeError, ValueError) as error:
         print(f"check_floorplan.py: cannot check {args.def_file}: {error}")
         sys.exit(2)

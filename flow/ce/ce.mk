@@ -225,11 +225,13 @@ $(CE_BUILD)/flat/passed: $(CE_BUILD)/flat/inputs.sha
 # ------------------------------------------------------------------------------
 
 $(CE_BUILD)/checks/inputs.sha: $(CE_BUILD)/place/2_place.odb FORCE
-	@$(STAMP) $@ $(CE_BUILD)/place/2_place.def $(CE_SETTINGS) tests/check_floorplan.py tests/check_tm2_spacing.py
+	@$(STAMP) $@ $(CE_BUILD)/place/2_place.def $(LANE_BUILD)/final/final.def $(CE_SETTINGS) tests/check_floorplan.py \
+		tests/check_tm2_spacing.py
 
 $(CE_BUILD)/checks/passed: $(CE_BUILD)/checks/inputs.sha
 	rm -f $@
 	$(PYTHON) tests/check_floorplan.py $(CE_BUILD)/place/2_place.def --settings $(CE_SETTINGS) \
+		--lane-def $(LANE_BUILD)/final/final.def \
 		--lef $(CE_LANE_LEF) $(foreach lef,$(CE_SRAM_LEFS),--lef $(lef)) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 	$(PYTHON) tests/check_tm2_spacing.py $(CE_BUILD)/place/2_place.def
 	touch $@

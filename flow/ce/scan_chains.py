@@ -21,6 +21,19 @@ def read_flops(path):
     return flops
 
 
+def read_lanes(path):
+    lanes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3:
+                sys.exit(f"scan_chains.py: {path}:{number}: expected lane x y")
+            lanes.append((int(words[0]), float(words[1]), float(words[2])))
+    if not lanes:
+        sys.exit(f"scan_chains.py: {path} names no lane")
+    return lanes
+
+
 def loop(flops):
     """Out along the lower half and back along the upper half, so the chain ends near its start."""
     middle = sorted(flop[2] for flop in flops)[len(flops) // 2]
@@ -42,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flops", required=True)
+    parser.add_argument("--lanes", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
@@ -52,9 +66,27 @@ def main():
     if set(clocks) - {"clk", "ring_clk"}:
         sys.exit(f"scan_chains.py: flops on clocks other than clk and ring_clk: {clocks}")
 
-    # clk flops in vertical slices of equal count, one chain each
-    core = sorted((flop for flop in flops if flop[3] == "clk"), key=lambda flop: (flop[1], flop[2]))
+    # The top has more clk flops than its own chains may hold, so the flops
+    # nearest each lane's shortest chain go ahead of that chain, in the order
+    # that ends beside the lane's scan input.
+    core = [flop for flop in flops if flop[3] == "clk"]
     count = scan["clk_chains"]
+    lanes = read_lanes(args.lanes)
+    spill = max(0, len(core) - count * (scan["max_flops"] - scan["chain_reserve"]))
+    share = -(-spill // len(lanes)) if spill else 0
+    if share > scan["lane_prefix_room"]:
+        sys.exit(f"scan_chains.py: {share} flops ahead of each lane chain, over the room of {scan['lane_prefix_room']}")
+    prefixes = []
+    taken = set()
+    for lane, x, y in lanes:
+        free = [flop for flop in core if flop[0] not in taken and not flop[4]]
+        nearest = sorted(free, key=lambda flop: abs(flop[1] - x) + abs(flop[2] - y))[:share]
+        taken.update(flop[0] for flop in nearest)
+        bit = scan["lane_chains"] * lane + scan["lane_prefix_chain"]
+        prefixes.append((bit, nearest[::-1]))
+    core = sorted((flop for flop in core if flop[0] not in taken), key=lambda flop: (flop[1], flop[2]))
+
+    # The other clk flops in vertical slices of equal count, one chain each
     chains = []
     for index in range(count):
         part = core[len(core) * index // count:len(core) * (index + 1) // count]
@@ -70,6 +102,12 @@ def main():
         names = " ".join("{" + flop[0] + "}" for flop in chain)
         lines.append(f"    {{{bit} {{{names}}}}}")
         print(f"scan_chains.py: chain {bit} holds {len(chain)} flops on {chain[0][3]}")
+    lines.append("}")
+    lines.append("set lane_prefixes {")
+    for bit, prefix in prefixes:
+        names = " ".join("{" + flop[0] + "}" for flop in prefix)
+        lines.append(f"    {{{bit} {{{names}}}}}")
+        print(f"scan_chains.py: {len(prefix)} flops ahead of lane chain {bit}")
     lines.append("}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -119,8 +119,20 @@ foreach inst [$block getInsts] {
 close $handle
 puts "scan: $total flops written to $flops_file"
 
+# Scan input of each lane's chain that takes top flops ahead of it
+set lanes_file $results/scan_lanes.txt
+set handle [open $lanes_file w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "echidna_lane"} continue
+    if {![regexp {u_lane(\d)$} [$inst getName] -> lane]} { error "scan: lane [$inst getName] has no number" }
+    lassign [[$inst findITerm "scan_in\[$plan_lane_prefix_chain\]"] getAvgXY] found x y
+    if {!$found} { error "scan: no place for scan_in\[$plan_lane_prefix_chain\] of [$inst getName]" }
+    puts $handle "$lane [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+close $handle
+
 exec python3 $::env(CE_FLOW)/scan_chains.py --settings $::env(CE_SETTINGS) --flops $flops_file \
-    --tcl $results/scan_chains.tcl >@ stdout
+    --lanes $lanes_file --tcl $results/scan_chains.tcl >@ stdout
 source $results/scan_chains.tcl
 
 # ------------------------------------------------------------------------------
@@ -146,6 +158,11 @@ foreach chain $scan_chains {
 # Lane chains
 # ------------------------------------------------------------------------------
 
+set prefixes [dict create]
+foreach entry $lane_prefixes {
+    dict set prefixes [lindex $entry 0] [lindex $entry 1]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "echidna_lane"} continue
     if {![regexp {u_lane(\d)$} [$inst getName] -> lane]} { error "scan: lane [$inst getName] has no number" }
@@ -153,6 +170,17 @@ foreach inst [$block getInsts] {
         set bit [expr {$plan_lane_chains * $lane + $chain}]
         set input [$inst findITerm "scan_in\[$chain\]"]
         set source [port_net $block "scan_in\[$bit\]"]
+        if {[dict exists $prefixes $bit]} {
+            foreach name [dict get $prefixes $bit] {
+                set flop [$block findInst $name]
+                [$flop findITerm SCD] connect $source
+                set source [[$flop findITerm Q] getNet]
+                if {$source eq "NULL"} {
+                    set source [odb::dbNet_create $block "${name}_scan"]
+                    [$flop findITerm Q] connect $source
+                }
+            }
+        }
         if {[$input getNet] ne $source} {
             if {[$input getNet] ne "NULL"} { $input disconnect }
             $input connect $source
@@ -166,4 +194,4 @@ foreach inst [$block getInsts] {
         drive_port $block "scan_out\[$bit\]" [$output getNet] $inst
     }
 }
-puts "scan: lane chains pass through to scan_in and scan_out 0 to 23"
+puts "scan: lane chains pass through to scan_in and scan_out 0 to 23, [dict size $prefixes] with top flops ahead"
