@@ -283,6 +283,46 @@ placed top without the lanes and the seven SRAMs.
      - 6,152 markers
      - 519,600
      - ``ce_r06_signoff.rst``
+   * - ce-r07
+     - frozen
+     - GDS, flat timing
+     - +1.660
+     - 0.000
+     - +0.026
+     - not kept
+     - 0
+     - not kept
+     - ``ce_r07_frozen.rst``
+   * - ce-r08
+     - frozen
+     - whole sign-off
+     - +1.113
+     - 0.000
+     - +0.036
+     - not kept
+     - 0
+     - 534,268
+     - ``ce_r07_frozen.rst``
+   * - ce-r09
+     - frozen
+     - GDS, antenna check
+     - +1.112
+     - 0.000
+     - +0.024
+     - not kept
+     - 0
+     - not kept
+     - ``ce_r07_frozen.rst``
+   * - ce-r10
+     - frozen
+     - GDS, routed checks
+     - +1.737
+     - 0.000
+     - +0.004
+     - not kept
+     - 0
+     - not kept
+     - ``ce_r07_frozen.rst``
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``.

@@ -110,7 +110,12 @@ routed tree (1.8 to 2.8 ns) leaves the late gated S-box registers 2 ps
 over the limit. A skew bound of 0.2 ns instead of 0.3 ns widened the
 spread to 0.70 ns about the mean in the flow's own measure (0.53 ns at
 0.3 ns), and upsizing the 44 leaf buffers of the late registers widened it
-too (0.54 ns), so neither was kept. The miss stands in ``signoff/pending``.
+too (0.54 ns), so neither was kept. Upsizing the five clock buffers that
+drove clock gates from buf_1 or buf_2 to buf_4 narrowed the spread to
+0.46 ns, but that layout ended at -0.030 ns setup with two drivers at
+0.31 pF against 0.30, and resizing the drivers over their load limit then
+moved their neighbours and cost 1.2 ns, so that was not kept either. The
+miss stands in ``signoff/pending``.
 
 The figures before and after are listed below.
 
