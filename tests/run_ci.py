@@ -12,14 +12,14 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
-SIGNOFF_GROUPS = "lock,design,bench,mutants"
+SIGNOFF_GROUPS = "lock,design,bench,coverage,mutants"
 
 STEPS = [
     ("model", "python3 -m pytest -q model"),
     ("signoff lane bench",
      f"signoff run signoff/echidna_lane.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane"),
     ("signoff top bench",
-     f"signoff run signoff/echidna_ce.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_ce"),
+     f"signoff run signoff/echidna_ce.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce"),
     ("lane flow gate", "make ci-lane"),
     ("top flow gate", "make ci-ce"),
     ("lane floorplan targets", "make lane-floorplan-check"),

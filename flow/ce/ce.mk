@@ -27,7 +27,7 @@ CE_ENV         = CE_FLOW=$(CURDIR)/flow/ce CE_COMMON=$(CURDIR)/flow/common CE_SE
                  CE_LANE_LEF=$(abspath $(CE_LANE_LEF)) CE_LANE_LIB=$(abspath $(CE_LANE_LIB)) CE_CORNER=slow \
                  CE_SDC=$(CURDIR)/$(CE_FUNC_SDC) CE_PLAN=$(CURDIR)/$(CE_BUILD)/floorplan/plan.tcl
 
-.PHONY: ce ce-synth ce-floorplan ce-place ce-cts ce-groute ce-route ce-final ce-gds ce-flat ce-checks \
+.PHONY: ce ce-synth ce-floorplan ce-place ce-cts ce-groute ce-route ce-final ce-gds ce-flat ce-checks ce-picture \
         ce-early ce-check-cases ci-ce
 
 ce: ce-gds
@@ -187,6 +187,14 @@ $(CE_BUILD)/final/final.gds: $(CE_BUILD)/final/final.odb $(filter %.gds,$(CE_LAN
 	$(PYTHON) flow/ce/gds_fold.py --gds $(@D)/merged.gds --top echidna_ce --out $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$(@D)/final.png CE_LANE_LEF=$(CE_LANE_LEF) \
 		PICTURE_WIRES=1 openroad -no_init -exit flow/ce/picture.tcl > $(@D)/final.png.log 2>&1 && test -s $(@D)/final.png
+
+# The small picture of the routed top that the documents show
+ce-picture: $(CE_BUILD)/final/final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CE_BUILD)/final/final.def PICTURE_PNG=$(CE_BUILD)/final/final_small.png \
+		CE_LANE_LEF=$(CE_LANE_LEF) PICTURE_WIDTH=640 PICTURE_WIRES=1 \
+		openroad -no_init -exit flow/ce/picture.tcl > $(CE_BUILD)/final/final_small.png.log 2>&1
+	test -s $(CE_BUILD)/final/final_small.png
+	cp $(CE_BUILD)/final/final_small.png runs/pictures/ce_routed.png
 
 # ------------------------------------------------------------------------------
 # Flat timing across the levels
