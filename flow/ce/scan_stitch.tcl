@@ -139,19 +139,25 @@ source $results/scan_chains.tcl
 # Top chains
 # ------------------------------------------------------------------------------
 
-foreach chain $scan_chains {
-    lassign $chain bit names
-    set previous [port_net $block "scan_in\[$bit\]"]
+# Flops chained from a net, each scan input on the last one's output. The
+# net after the last flop is returned.
+proc chain_flops {block source names} {
     foreach name $names {
         set inst [$block findInst $name]
-        [$inst findITerm SCD] connect $previous
-        set previous [[$inst findITerm Q] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "${name}_scan"]
-            [$inst findITerm Q] connect $previous
+        [$inst findITerm SCD] connect $source
+        set source [[$inst findITerm Q] getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "${name}_scan"]
+            [$inst findITerm Q] connect $source
         }
     }
-    drive_port $block "scan_out\[$bit\]" $previous $inst
+    return $source
+}
+
+foreach chain $scan_chains {
+    lassign $chain bit names
+    set last [chain_flops $block [port_net $block "scan_in\[$bit\]"] $names]
+    drive_port $block "scan_out\[$bit\]" $last [$block findInst [lindex $names end]]
 }
 
 # ------------------------------------------------------------------------------
@@ -171,15 +177,7 @@ foreach inst [$block getInsts] {
         set input [$inst findITerm "scan_in\[$chain\]"]
         set source [port_net $block "scan_in\[$bit\]"]
         if {[dict exists $prefixes $bit]} {
-            foreach name [dict get $prefixes $bit] {
-                set flop [$block findInst $name]
-                [$flop findITerm SCD] connect $source
-                set source [[$flop findITerm Q] getNet]
-                if {$source eq "NULL"} {
-                    set source [odb::dbNet_create $block "${name}_scan"]
-                    [$flop findITerm Q] connect $source
-                }
-            }
+            set source [chain_flops $block $source [dict get $prefixes $bit]]
         }
         if {[$input getNet] ne $source} {
             if {[$input getNet] ne "NULL"} { $input disconnect }
