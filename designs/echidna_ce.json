@@ -70,7 +70,8 @@
       "+test=reset_minimum +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
       "+test=reset_sweep +reset=ring +steps=40 +seed=7",
       "+test=reset_sweep +reset=core +steps=40 +seed=8",
-      "+test=framing +seed=9"
+      "+test=framing +seed=9",
+      "+test=order +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

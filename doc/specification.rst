@@ -375,7 +375,8 @@ Tweak encryption has priority over key expansion, which pauses between
 rounds. A key round that has already started is finished first. Nothing
 masked starts before the unit's mask input is valid.
 
-The measured times of the unit are listed below.
+The measured times of the unit are listed below, with idle lanes except
+where stated. A queued request starts 294 cycles after the one ahead of it.
 
 ==================================================  ==========
 Case                                                Cycles
@@ -384,6 +385,7 @@ T(0) from the request, unit idle                    295
 T(0) from the request, during a key round           303
 T(0) from the request, queued behind another one    591
 K1, start of the load to K1 valid                   336
+K1, last key word to K1 valid, lanes at full rate   345
 K2, start of the load to K2 valid                   331
 ==================================================  ==========
 

@@ -673,6 +673,41 @@ module echidna_ce_tb;
   endtask
 
   // ==========================================================================
+  // Lane order record
+  // ==========================================================================
+
+  // A streaming lane can keep one slot turn empty for a key write, so K1 loads at random
+  // points of full-rate traffic change the order and the grouping in which the lanes take
+  // their blocks. Over a run every lane then lands in every entry of the egress's record.
+  task automatic test_order();
+    int units = 8;
+    int loads = 0;
+
+    void'($value$plusargs("units=%d", units));
+    u_env.start_up();
+    prepare(16'h0003);
+    u_env.set_enable(16'h0003);
+
+    /* verilator unroll_disable */
+    for (int n = 0; n < units; n++)
+      u_env.send_unit(4'(n % 2), 1'(n % 2));
+    while (u_env.out_queue.size() == 0)
+      u_env.wait_cycles(1);
+    while (u_env.sending != null || u_env.send_queue.size() > 0) begin
+      u_env.wait_cycles($urandom_range(300));
+      u_env.load_key(2 + loads % 4, 1'b0, u_env.random_key(), 50);
+      loads++;
+    end
+    u_env.wait_idle();
+    u_env.note($sformatf("%0d K1 loads under traffic", loads));
+    if (loads < 8)
+      u_env.report($sformatf("only %0d K1 loads overlapped the traffic", loads));
+    u_env.wait_keys(16'h003c, 16'h0000);
+    u_env.wait_ns(1500);
+    u_env.check_registers();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -686,7 +721,8 @@ module echidna_ce_tb;
     u_env.note($sformatf("test %s, seed %0d, clk %0.2f ns, ring_clk phase %0.2f ns", u_env.test_name, u_env.seed,
                          u_env.clk_period, u_env.ring_phase));
     if (!(selected("workload") || selected("mixed") || selected("keys") || selected("ring")
-          || selected("reset_traffic") || selected("reset_minimum") || selected("reset_sweep") || selected("framing"))) begin
+          || selected("reset_traffic") || selected("reset_minimum") || selected("reset_sweep") || selected("framing")
+          || selected("order"))) begin
       u_env.report($sformatf("unknown test %s", u_env.test_name));
       u_env.finish();
     end
@@ -756,6 +792,14 @@ module echidna_ce_tb;
     #(POWER_UP);
     if (selected("framing")) begin
       test_framing();
+      u_env.finish();
+    end
+  end
+
+  initial begin
+    #(POWER_UP);
+    if (selected("order")) begin
+      test_order();
       u_env.finish();
     end
   end
