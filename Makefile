@@ -68,15 +68,17 @@ ce-scan-shift: $(CE_BUILD)/final/final.odb $(LANE_BUILD)/final/final.odb
 # checks on the routed layouts, then a whole sign-off run of the lane and of
 # the top, whose levels check reads the lane's run. It runs outside CI. Every
 # step runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# if any did. SIGNOFF_ARGS goes to both runs (--record after a change that
+# moves the main figures).
+SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift
 
 signoff: lane ce
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	sh tests/xcheck/run.sh || failed="$$failed xcheck"; \
-	signoff run signoff/echidna_lane.toml -j 8 || failed="$$failed signoff-lane"; \
-	signoff run signoff/echidna_ce.toml -j 8 || failed="$$failed signoff-ce"; \
+	signoff run signoff/echidna_lane.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-lane"; \
+	signoff run signoff/echidna_ce.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-ce"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
