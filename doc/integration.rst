@@ -127,7 +127,7 @@ The block has 29 scan chains of at most 1,200 flip-flops each, on
 Bits         Chains
 ===========  ===============================================
 [6i+5:6i]    lane i (i = 0 to 3), six chains each; chain 6i+5
-             starts with 17 of the top's flip-flops
+             ends with 17 of the top's flip-flops
 [27:24]      the top's four ``clk`` chains
 [28]         the top's ``ring_clk`` chain
 ===========  ===============================================

@@ -626,8 +626,8 @@ chain rules are the following:
 Each lane has 6,186 flip-flops in six chains on the lane's scan ports,
 three in each datapath half (982 to 1,079 a chain). The top has 4,827
 ``clk`` flip-flops, more than its four chains can hold, so the 17 nearest
-each lane's shortest chain (chain 5) go ahead of it, and the four top
-chains hold 1,189 to 1,190. The 196 ``ring_clk`` flip-flops form one chain.
+the scan output of each lane's shortest chain (chain 5) follow it on the
+way to the top's scan output, and the four top chains hold 1,189 to 1,190. The 196 ``ring_clk`` flip-flops form one chain.
 The top's ``scan_in[28:0]`` and ``scan_out[28:0]`` bring out all 29
 chains, mapped as listed below.
 
@@ -635,7 +635,7 @@ chains, mapped as listed below.
 Bits               Chains
 =================  ====================================================
 [6i+5:6i]          lane i (i = 0 to 3), six chains each, with 17 top
-                   flip-flops ahead of chain 6i+5 (999 in all)
+                   flip-flops behind chain 6i+5 (999 in all)
 [27:24]            the top's four ``clk`` chains
 [28]               the top's ``ring_clk`` chain
 =================  ====================================================

@@ -323,6 +323,16 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - not kept
      - ``ce_r07_frozen.rst``
+   * - ce-r11
+     - frozen
+     - whole sign-off
+     - see record
+     - 0.000
+     - see record
+     - not kept
+     - 0
+     - see record
+     - ``ce_r07_frozen.rst``
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``.

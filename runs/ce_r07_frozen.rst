@@ -3,9 +3,9 @@
 ..  Top level on the frozen RTL and the lane of lane-r12
 ..  ----------------------------------------------------------------------------
 
-===============================================
-Top level on the frozen RTL (ce-r07 to ce-r10)
-===============================================
+==============================================
+Top level on the frozen RTL (ce-r07 to ce-r11)
+==============================================
 
 1 Runs
 ======
@@ -42,7 +42,15 @@ corner's capacitance scale, except where sign-off is named.
      - band flops ahead of one chain per lane
      - +1.737
      - +0.004
-     - routed floorplan check, scan shift and flat timing pass
+     - routed checks pass, sign-off's equiv and rtl fail on the lanes'
+       scan inputs
+   * - ce-r11
+     - band flops behind that chain instead
+     - +0.651
+     - +0.045
+     - routed checks, scan shift, flat timing and sign-off's equiv, rtl,
+       slack, electrical, clocks, antenna, crossing and constraint checks
+       pass
 
 2 Whole sign-off of ce-r08
 ==========================
@@ -89,25 +97,29 @@ passes on ce-r09.
 
 The lane-order record that the R14 change added to the egress brought the
 top to 4,827 clk flops, and its four clk chains held 1,206 to 1,207 flops
-against the limit of 1,200. The 17 clk flops of the band nearest each
-lane's shortest chain (982 flops) now go ahead of it, so the top's own
-chains hold 1,189 to 1,190 and the four extended lane chains 999. The
-floorplan check reads the lane's chain lengths from its routed DEF and
-counts them with the top flops ahead.
+against the limit of 1,200. In ce-r10 the 17 clk flops of the band nearest
+each lane's shortest chain (982 flops) went ahead of it. Sign-off's
+equivalence checks then failed on the lanes' scan_in[5] pins, which no
+longer matched the RTL, and a macro pin can't be listed as inserted. In
+ce-r11 the 17 flops follow the lane's chain instead, so only the top's
+scan_out ports 5, 11, 17 and 23 are rewired, and those are listed as
+inserted. The top's own chains hold 1,189 to 1,190 flops and the four
+extended lane chains 999. The floorplan check reads the lane's chain
+lengths from its routed DEF and counts them with the top flops behind.
 
 4 Flat timing
 =============
 
 Flat timing reads the top's and each lane's routed netlist and SPEF (the
 lane's under its instance path) at the slow and fast corners in both modes
-and judges paths between registers and macros. On ce-r10 it gives:
+and judges paths between registers and macros. On ce-r11 it gives:
 
 .. code-block:: text
 
    flat timing: func slow setup 0.093 ns, hold 0.080 ns over 4 lanes
    flat timing: func fast setup 6.032 ns, hold 0.057 ns over 4 lanes
-   flat timing: shift slow setup 4.579 ns, hold 0.080 ns over 4 lanes
-   flat timing: shift fast setup 7.867 ns, hold 0.057 ns over 4 lanes
+   flat timing: shift slow setup 4.578 ns, hold 0.080 ns over 4 lanes
+   flat timing: shift fast setup 7.839 ns, hold 0.057 ns over 4 lanes
 
 The worst setup path lies inside a lane (its comparison path), 0.02 ns
 worse than in the lane's own run because the lane's clock arrives through

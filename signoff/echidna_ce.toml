@@ -104,6 +104,7 @@ reason = "held stable from request to acknowledge and taken on the strobe of the
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in[24]", "scan_in[25]", "scan_in[26]", "scan_in[27]", "scan_in[28]",
-          "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]"]
+          "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]",
+          "scan_out[5]", "scan_out[11]", "scan_out[17]", "scan_out[23]"]
 stage  = "layout"
-reason = "the top's five chains are stitched after global placement, and the RTL ties their outputs to 0"
+reason = "the top's five chains are stitched after global placement, and the RTL ties their outputs to 0; each lane's chain 5 reaches its scan_out port through 17 flops of the band that are stitched behind it"

@@ -542,7 +542,7 @@ def check(layout, masters, settings, misses, notes, start=None, lane_lengths=Non
             if inst in chained:
                 misses.append(f"{inst} is on chains {chained[inst]} and {bit}")
             chained[inst] = bit
-    # A lane's chain may take top flops ahead of it, which count with the
+    # A lane's chain may take top flops behind it, which count with the
     # lane's own flops against the limit.
     if level == "echidna_ce":
         if lane_lengths is None:
@@ -554,25 +554,24 @@ def check(layout, masters, settings, misses, notes, start=None, lane_lengths=Non
                 continue
             for chain in range(target["lane_chains"]):
                 bit = int(number.group(1)) * target["lane_chains"] + chain
-                label = f"chain {bit} into {name}"
-                start = layout["pins"].get(f"scan_in[{bit}]")
-                ahead = None
-                if start is not None:
-                    ahead = walk_chain(netlist, start["net"], (name, f"scan_in[{chain}]"), misses, label)
-                out = netlist.through(netlist.net_of.get((name, f"scan_out[{chain}]")),
-                                      lambda key: key == ("PIN", f"scan_out[{bit}]"))
-                if ahead is None or not out:
+                into = netlist.through(layout["pins"].get(f"scan_in[{bit}]", {}).get("net"),
+                                       lambda key: key == (name, f"scan_in[{chain}]"))
+                behind = walk_chain(netlist, netlist.net_of.get((name, f"scan_out[{chain}]")),
+                                    ("PIN", f"scan_out[{bit}]"), misses, f"chain {bit} out of {name}")
+                if not into or behind is None:
                     misses.append(f"chain {chain} of {name} does not pass through to scan_in and scan_out[{bit}]")
                     continue
-                total = len(ahead) + lane_lengths[chain]
-                if ahead:
-                    notes.append(f"chain {bit}: {len(ahead)} top flops ahead of {name}, {total} in all")
+                total = len(behind) + lane_lengths[chain]
+                if behind:
+                    notes.append(f"chain {bit}: {len(behind)} top flops behind {name}, {total} in all")
                 if total > target["max_flops"]:
                     misses.append(f"chain {bit} holds {total} flops with {name}'s own, over {target['max_flops']}")
-                clocks = {netlist.clock(inst) for inst in ahead}
-                if ahead and clocks != {"clk"}:
-                    misses.append(f"chain {bit} has top flops on {sorted(str(c) for c in clocks)} ahead of {name}")
-                for inst in ahead:
+                clocks = {netlist.clock(inst) for inst in behind}
+                if behind and clocks != {"clk"}:
+                    misses.append(f"chain {bit} has top flops on {sorted(str(c) for c in clocks)} behind {name}")
+                if behind and FIRST_STAGE.search(behind[-1]):
+                    misses.append(f"chain {bit} ends on the synchronizer stage {behind[-1]}")
+                for inst in behind:
                     if inst in chained:
                         misses.append(f"{inst} is on chains {chained[inst]} and {bit}")
                     chained[inst] = bit

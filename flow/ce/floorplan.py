@@ -249,7 +249,7 @@ def main():
         f"set plan_sram_halo       {macro_settings['sram_halo_um']}",
         f"set plan_density         {settings['placement']['density']}",
         f"set plan_lane_chains     {settings['scan']['lane_chains']}",
-        f"set plan_lane_prefix_chain {settings['scan']['lane_prefix_chain']}",
+        f"set plan_lane_suffix_chain {settings['scan']['lane_suffix_chain']}",
         f"set plan_signal_layers   {settings['routing']['bottom_layer']}-{settings['routing']['top_layer']}",
         f"set plan_cts_cluster_size     {settings['clock_tree']['cluster_size']}",
         f"set plan_cts_max_skew         {settings['clock_tree']['max_skew_ns']}",

@@ -67,23 +67,23 @@ def main():
         sys.exit(f"scan_chains.py: flops on clocks other than clk and ring_clk: {clocks}")
 
     # The top has more clk flops than its own chains may hold, so the flops
-    # nearest each lane's shortest chain go ahead of that chain, in the order
-    # that ends beside the lane's scan input.
+    # nearest the scan output of each lane's shortest chain follow that
+    # chain, from the nearest one out.
     core = [flop for flop in flops if flop[3] == "clk"]
     count = scan["clk_chains"]
     lanes = read_lanes(args.lanes)
     spill = max(0, len(core) - count * (scan["max_flops"] - scan["chain_reserve"]))
     share = -(-spill // len(lanes)) if spill else 0
-    if share > scan["lane_prefix_room"]:
-        sys.exit(f"scan_chains.py: {share} flops ahead of each lane chain, over the room of {scan['lane_prefix_room']}")
-    prefixes = []
+    if share > scan["lane_suffix_room"]:
+        sys.exit(f"scan_chains.py: {share} flops behind each lane chain, over the room of {scan['lane_suffix_room']}")
+    suffixes = []
     taken = set()
     for lane, x, y in lanes:
         free = [flop for flop in core if flop[0] not in taken and not flop[4]]
         nearest = sorted(free, key=lambda flop: abs(flop[1] - x) + abs(flop[2] - y))[:share]
         taken.update(flop[0] for flop in nearest)
-        bit = scan["lane_chains"] * lane + scan["lane_prefix_chain"]
-        prefixes.append((bit, nearest[::-1]))
+        bit = scan["lane_chains"] * lane + scan["lane_suffix_chain"]
+        suffixes.append((bit, nearest))
     core = sorted((flop for flop in core if flop[0] not in taken), key=lambda flop: (flop[1], flop[2]))
 
     # The other clk flops in vertical slices of equal count, one chain each
@@ -103,11 +103,11 @@ def main():
         lines.append(f"    {{{bit} {{{names}}}}}")
         print(f"scan_chains.py: chain {bit} holds {len(chain)} flops on {chain[0][3]}")
     lines.append("}")
-    lines.append("set lane_prefixes {")
-    for bit, prefix in prefixes:
-        names = " ".join("{" + flop[0] + "}" for flop in prefix)
+    lines.append("set lane_suffixes {")
+    for bit, suffix in suffixes:
+        names = " ".join("{" + flop[0] + "}" for flop in suffix)
         lines.append(f"    {{{bit} {{{names}}}}}")
-        print(f"scan_chains.py: {len(prefix)} flops ahead of lane chain {bit}")
+        print(f"scan_chains.py: {len(suffix)} flops behind lane chain {bit}")
     lines.append("}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -119,14 +119,16 @@ foreach inst [$block getInsts] {
 close $handle
 puts "scan: $total flops written to $flops_file"
 
-# Scan input of each lane's chain that takes top flops ahead of it
+# Scan output of each lane's chain that takes top flops behind it. Its scan
+# input stays on the top's port, as in the RTL, and only the top's scan
+# output port is rewired.
 set lanes_file $results/scan_lanes.txt
 set handle [open $lanes_file w]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "echidna_lane"} continue
     if {![regexp {u_lane(\d)$} [$inst getName] -> lane]} { error "scan: lane [$inst getName] has no number" }
-    lassign [[$inst findITerm "scan_in\[$plan_lane_prefix_chain\]"] getAvgXY] found x y
-    if {!$found} { error "scan: no place for scan_in\[$plan_lane_prefix_chain\] of [$inst getName]" }
+    lassign [[$inst findITerm "scan_out\[$plan_lane_suffix_chain\]"] getAvgXY] found x y
+    if {!$found} { error "scan: no place for scan_out\[$plan_lane_suffix_chain\] of [$inst getName]" }
     puts $handle "$lane [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 close $handle
@@ -164,9 +166,9 @@ foreach chain $scan_chains {
 # Lane chains
 # ------------------------------------------------------------------------------
 
-set prefixes [dict create]
-foreach entry $lane_prefixes {
-    dict set prefixes [lindex $entry 0] [lindex $entry 1]
+set suffixes [dict create]
+foreach entry $lane_suffixes {
+    dict set suffixes [lindex $entry 0] [lindex $entry 1]
 }
 
 foreach inst [$block getInsts] {
@@ -176,15 +178,22 @@ foreach inst [$block getInsts] {
         set bit [expr {$plan_lane_chains * $lane + $chain}]
         set input [$inst findITerm "scan_in\[$chain\]"]
         set source [port_net $block "scan_in\[$bit\]"]
-        if {[dict exists $prefixes $bit]} {
-            set source [chain_flops $block $source [dict get $prefixes $bit]]
-        }
         if {[$input getNet] ne $source} {
             if {[$input getNet] ne "NULL"} { $input disconnect }
             $input connect $source
         }
         set output [$inst findITerm "scan_out\[$chain\]"]
         set target [port_net $block "scan_out\[$bit\]"]
+        if {[dict exists $suffixes $bit]} {
+            if {[$output getNet] eq $target || [$output getNet] eq "NULL"} {
+                if {[$output getNet] ne "NULL"} { $output disconnect }
+                $output connect [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
+            }
+            set names [dict get $suffixes $bit]
+            set last [chain_flops $block [$output getNet] $names]
+            drive_port $block "scan_out\[$bit\]" $last [$block findInst [lindex $names end]]
+            continue
+        }
         if {[$output getNet] eq $target} continue
         if {[$output getNet] eq "NULL"} {
             $output connect [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
@@ -192,4 +201,4 @@ foreach inst [$block getInsts] {
         drive_port $block "scan_out\[$bit\]" [$output getNet] $inst
     }
 }
-puts "scan: lane chains pass through to scan_in and scan_out 0 to 23, [dict size $prefixes] with top flops ahead"
+puts "scan: lane chains pass through to scan_in and scan_out 0 to 23, [dict size $suffixes] with top flops behind"
