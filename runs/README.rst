@@ -326,12 +326,12 @@ placed top without the lanes and the seven SRAMs.
    * - ce-r11
      - frozen
      - whole sign-off
-     - see record
+     - +0.655
      - 0.000
-     - see record
+     - +0.014
      - not kept
      - 0
-     - see record
+     - 529,700
      - ``ce_r07_frozen.rst``
 
 The early sign-off of the top's constraints is recorded in

@@ -127,9 +127,22 @@ the top's tree. On ce-r07, with the views of lane-r10, the same script
 failed at -0.144 ns. Run with a lane SPEF from which every fiftieth net was
 removed, it failed on 3,000 drivers without parasitics.
 
-5 Not run
-=========
+5 Whole sign-off of ce-r11
+==========================
 
-No whole sign-off run was made on ce-r09 or ce-r10 when this record was
-written. Their figures are the flow's and those of the sign-off checks run
-alone (antenna, slack, crossings, constrained).
+The whole run on ce-r11 (commit 2a69309, recorded in ``runs/signoff.csv``)
+ended as follows.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+         fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+   OPEN  levels       0 of 1 items passed
+         fail echidna_lane: build/signoff/echidna_lane/report.json says OPEN
+   SIGNOFF OPEN echidna_ce (not signed off): 28 passed; open: mutants, levels
+
+Setup is +0.655 ns and hold +0.014 ns, port skew 0.383 ns, power 265.9 mW
+and the static IR drop 0.05%. The order run added to the sign-off bench
+catches one more mutant than ce-r08's draw, and the other seven survivors
+are listed in ``signoff/pending``. ce-r09 and ce-r10 had no whole run;
+their figures are the flow's and those of the sign-off checks run alone.
