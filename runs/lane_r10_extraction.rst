@@ -82,7 +82,7 @@ lane-r11 on.
      - +0.057
      - 2 cells resized, no slew miss
 
-The laypnr repairs themselves see the true wires, but every cell they add
+The router's repairs themselves see the true wires, but every cell they add
 or enlarge has to be legalized in a dense routed layout, and cells that
 move far take their routes with them. The route stage therefore keeps its
 changes to a few buffers and resized cells.
