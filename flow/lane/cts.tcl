@@ -32,6 +32,26 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}$skew_bound
 report_clock_skew > $reports/skew_tree.rpt
 
+# The tree builder drove some clock gates from a buf_1, which with the gate's
+# own weak output put the gated S-box registers 0.5 ns after the mean
+# arrival. Every clock buffer that drives a clock gate takes buf_4 at least.
+set block [ord::get_db_block]
+set gate_drivers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {^sg13g2_buf_(1|2)$} [[$driver getMaster] getName]]} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+            incr gate_drivers
+        }
+    }
+}
+puts "clock gate drivers upsized: $gate_drivers"
+
 # ------------------------------------------------------------------------------
 # Timing repair behind the tree
 # ------------------------------------------------------------------------------

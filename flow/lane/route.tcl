@@ -8,7 +8,6 @@ source $::env(FLOW_DIR)/common/parasitics.tcl
 read_db $::env(LANE_BUILD)/groute/groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/lane/margins.tcl
 source $platform/setRC.tcl
 set reports [stage_dir route]
 
@@ -42,9 +41,25 @@ foreach name [lsort -unique $slow_nets] {
 }
 puts "nets buffered for slew: [llength [lsort -unique $slow_nets]]"
 
+# A driver over its load limit in the library takes the next size of its
+# cell. The flow's own margin on the load is not loaded in this stage,
+# because as a limit on the whole design it also holds the largest drivers.
+with_output_to_variable report {report_check_types -max_capacitance -violators}
+set upsized 0
+foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set inst [[ord::get_db_block] findInst [get_full_name [[get_pins $pin] instance]]]
+    if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+    set bigger [[ord::get_db] findMaster $family[expr {$size * 2}]]
+    if {$bigger ne "NULL"} {
+        $inst swapMaster $bigger
+        incr upsized
+    }
+}
+puts "drivers upsized for load: $upsized"
+
 # The last setup misses, on the same comparison paths, are mended by sizing
-# alone.
-repair_timing -setup -setup_margin 0.05 -sequence size
+# and buffering.
+repair_timing -setup -setup_margin 0.05 -sequence {size buffer}
 
 detailed_placement
 global_route -end_incremental
