@@ -150,6 +150,16 @@ before any hold repair.
      - 0
      - 708,170
      - ``lane_r10_extraction.rst``
+   * - lane-r13
+     - second
+     - GDS, sign-off PASS
+     - +0.213
+     - 0.000
+     - +0.054
+     - not kept
+     - 0
+     - 713,050
+     - ``lane_r10_extraction.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
@@ -332,6 +342,16 @@ placed top without the lanes and the seven SRAMs.
      - not kept
      - 0
      - 529,700
+     - ``ce_r07_frozen.rst``
+   * - ce-r12
+     - frozen
+     - whole sign-off
+     - +1.339
+     - 0.000
+     - +0.090
+     - not kept
+     - 0
+     - 535,570
      - ``ce_r07_frozen.rst``
 
 The early sign-off of the top's constraints is recorded in

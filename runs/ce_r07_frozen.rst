@@ -4,7 +4,7 @@
 ..  ----------------------------------------------------------------------------
 
 ==============================================
-Top level on the frozen RTL (ce-r07 to ce-r11)
+Top level on the frozen RTL (ce-r07 to ce-r12)
 ==============================================
 
 1 Runs
@@ -44,6 +44,11 @@ corner's capacitance scale, except where sign-off is named.
      - +0.004
      - routed checks pass, sign-off's equiv and rtl fail on the lanes'
        scan inputs
+   * - ce-r12
+     - lane-r13 views
+     - +1.339 (sign-off)
+     - +0.090 (sign-off)
+     - whole sign-off, section 6
    * - ce-r11
      - band flops behind that chain instead
      - +0.651
@@ -146,3 +151,22 @@ and the static IR drop 0.05%. The order run added to the sign-off bench
 catches one more mutant than ce-r08's draw, and the other seven survivors
 are listed in ``signoff/pending``. ce-r09 and ce-r10 had no whole run;
 their figures are the flow's and those of the sign-off checks run alone.
+
+6 Whole sign-off of ce-r12
+==========================
+
+ce-r12 is ce-r11 built again on the views of lane-r13, whose own run passes.
+The whole run (commit eb73d6f, recorded in ``runs/signoff.csv``) ends as
+below, with the levels check now passing.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+         fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+   SIGNOFF OPEN echidna_ce (not signed off): 29 passed; open: mutants
+
+Setup is +1.339 ns and hold +0.090 ns, port skew 0.150 ns, power 269.9 mW
+and the static IR drop 0.05%. Flat timing on ce-r12 reads +0.198 ns setup
+and +0.054 ns hold, both inside a lane. 105 paths with over 1 mm of wire
+keep less than 2 ns of setup slack.
+

@@ -4,7 +4,7 @@
 ..  ----------------------------------------------------------------------------
 
 ======================================================
-Lane on the sign-off extraction (lane-r10 to lane-r12)
+Lane on the sign-off extraction (lane-r10 to lane-r13)
 ======================================================
 
 1 Cause
@@ -146,3 +146,25 @@ The figures before and after are listed below.
      - 2
      - 0
      - 0
+
+4 Port skew closed (lane-r13)
+=============================
+
+The gate-driver upsizing above was kept after all, together with two
+changes to the route stage that removed the misses it had brought. The
+flow's design-wide load margin, which also held the largest drivers (an
+inv_16 at 0.41 pF read as a miss against 0.27), is no longer loaded in the
+route stage, so only drivers over their own library limit are upsized.
+Setup repair there may buffer as well as size. The run lane-r13 (commit
+3be8fc5) ends as below.
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF PASS echidna_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Port skew is 0.479 ns, setup +0.213 ns, hold +0.054 ns, power 61.9 mW and
+the static IR drop 0.10%. The pending rows of the lane are removed.
+

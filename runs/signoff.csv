@@ -1,20 +1,20 @@
 name,figure,value
 echidna_ce,bench_bits_per_kcycle,16000
 echidna_ce,bench_sboxes,4
-echidna_ce,cell_area_um2,529703
+echidna_ce,cell_area_um2,535566
 echidna_ce,core_area_um2,3.0933e+06
 echidna_ce,die_area_um2,1.4821e+07
 echidna_ce,excepted_endpoints,10962
 echidna_ce,exceptions,16
-echidna_ce,hold_slack_ns,0.014057
+echidna_ce,hold_slack_ns,0.090474
 echidna_ce,max_delays_ns,10
 echidna_ce,period_ns,10
-echidna_ce,power_mw,265.929
-echidna_ce,setup_slack_ns,0.654951
-echidna_ce,synth_cells,15661
+echidna_ce,power_mw,269.88
+echidna_ce,setup_slack_ns,1.33909
+echidna_ce,synth_cells,15646
 echidna_ce,throughput_per_sbox,4000
 echidna_ce,timed_endpoints,33492
-echidna_ce,wire_length_um,3.69561e+06
+echidna_ce,wire_length_um,3.64397e+06
 echidna_lane,bench_cycles,4307
 echidna_lane,bench_lane_alarms,6
 echidna_lane,bench_lane_bits_per_kcycle,4000
