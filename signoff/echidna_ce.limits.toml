@@ -97,3 +97,12 @@ load_ff = 20.0
 figure = "throughput_per_sbox"
 value  = "bench_bits_per_kcycle / bench_sboxes"
 min    = 3960.0
+
+# ------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------
+
+# 5,214.40 x 2,842.32 um, the bounding box of the L at the freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 14820994

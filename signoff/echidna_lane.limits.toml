@@ -49,3 +49,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# ------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------
+
+# 775.68 x 2,211.30 um, the lane's die at the freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 1715262
