@@ -742,6 +742,70 @@ echidna_ce     5,214.40           2,842.32            14,820,993 (the L itself 1
                                                       notch of 1,983.84 x 2,241.30 um)
 =============  =================  ==================  ===============================================
 
+11.2 Updated kit
+----------------
+
+The updated kit is derived at build time from the installed PDK and the
+router's platform. Its Liberty is the platform's copy, which synthesis, the
+router and sign-off read. The PDK ships a later revision of the same
+Liberty, which gives the same banned cells. The banned cells are found by
+query of the Liberty at each sign-off corner, and the corners must agree.
+The derived list must equal the committed list, which names its generator.
+
+A cell belongs to an AND-OR-invert family when the function of its output
+is an inverted sum of products with at least one product of two or more
+literals, and to an OR-AND-invert family for the dual form. Cells with
+functions of the same structure form one family. The drive is read from the
+name's suffix and must rise with the output's maximum capacitance, and the
+smallest drive of each family is banned. A delay cell has a single input, a
+non-inverting function and more than twice the intrinsic delay of the
+fastest such cell, taken at the smallest slew and load of the tables. At
+every corner the buffers measure at most 1.31 times and the delay cells at
+least 2.32 times. A cell within 10% of the factor stops the derivation as
+undecided.
+
+Each banned cell has the replacement listed below. Where no larger drive of
+the family is left, the replacement is the smallest pair of allowed cells
+with the same truth table, and the pins are named as on the banned cell.
+
+=====================  ========================================================
+Banned cell            Replacement
+=====================  ========================================================
+``sg13g2_a21oi_1``     ``sg13g2_a21oi_2``
+``sg13g2_a221oi_1``    ``sg13g2_a21oi_2`` on B1 and B2, with its B1 driven by
+                       ``sg13g2_a21o_1`` on A1, A2 and C1
+``sg13g2_a22oi_1``     ``sg13g2_a21oi_2`` on B1 and B2, with its B1 driven by
+                       ``sg13g2_and2_1`` on A1 and A2
+``sg13g2_o21ai_1``     ``sg13g2_nand2_1`` on B1, with its A driven by
+                       ``sg13g2_or2_1`` on A1 and A2
+Delay cells            ``sg13g2_buf_1``
+=====================  ========================================================
+
+The outputs are listed below. Every value that is raised is checked to change
+exactly once, and the rest of each file is left as it was.
+
+==============================  ================================================
+Output                          Content
+==============================  ================================================
+Liberty per corner              Slow, typical and fast corners without the
+                                banned cells, read back and read by the timer
+Banned-cell list                Cell, family, reason and replacement
+Technology LEF                  CPERSQDIST and EDGECAPACITANCE of Metal1 to
+                                Metal5 times 1.12
+Router RC settings              Layer capacitance of Metal1 to Metal5 and the
+                                signal and clock wire capacitance times 1.12
+Extraction rules                Coupling and fringe capacitance of every table
+                                of Metal1 to Metal5 times 1.12, resistance kept
+Report                          Inputs with their hashes, outputs and counts
+==============================  ================================================
+
+The signal and clock wire settings are raised as well, because the lane
+routes its signals on Metal1 to Metal5 and its clocks on Metal2 to Metal5.
+The extraction rules must hold a table for every pair of metals, numbered in
+the order of the routing layers of the technology LEF. Extracted with the
+updated rules, every net of a routed level with wires on Metal1 to Metal5
+only must rise in total capacitance by 12% within 0.5%.
+
 12 Stated limits
 ================
 

@@ -16,6 +16,7 @@ SIGNOFF_GROUPS = "lock,design,bench,coverage,mutants"
 
 STEPS = [
     ("model", "python3 -m pytest -q model"),
+    ("kit update list", "make kit-check"),
     ("signoff lane bench",
      f"signoff run signoff/echidna_lane.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane"),
     ("signoff top bench",
