@@ -27,6 +27,8 @@ picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 include tools/tools.mk
 include flow/lane/lane.mk
 -include flow/ce/ce.mk
+include flow/handoff/handoff.mk
+include flow/kit/kit.mk
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -51,6 +53,8 @@ ce-routed-check: $(CE_BUILD)/final/final.odb
 		--lane-def $(LANE_BUILD)/final/final.def \
 		--lef $(CE_LANE_LEF) $(foreach lef,$(CE_SRAM_LEFS),--lef $(lef)) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 	$(PYTHON) tests/check_tm2_spacing.py $(CE_BUILD)/final/final.def
+	$(PYTHON) flow/ce/power_sources.py --def $(CE_BUILD)/final/final.def --toml signoff/echidna_ce.toml --check
+	! $(PYTHON) flow/ce/power_sources.py --def tests/cases/tm2_close_straps.def --toml signoff/echidna_ce.toml --check
 
 # Scan shift through every chain of the routed netlists, with the self-test
 # that sees it fail on altered chains

@@ -78,9 +78,16 @@ supply pins are vertical TopMetal1 straps that the top's TopMetal2 straps
 reach by vias. They are internal to the block and need no connection from
 the chip.
 
-The block's static IR-drop budget is 3% per rail, measured from its
-TopMetal2 pins, with 1.5% inside a lane and 1.5% at the top. The drop of the
-chip's own grid comes on top of this. Chip TopMetal2 lines wider than 5 um
+The chip cannot strap over the block, because TopMetal2 is the kit's top
+layer. It must join every TopMetal2 strap of the block at both of its ends,
+where the strap meets the block's edge: the left edge for all 95 straps, the
+right edge for the 20 straps of the lower arm, and the notch's vertical edge
+for the 75 straps above it. Sign-off feeds the drop analysis at exactly these
+190 points and at no other.
+
+The block's static IR-drop budget is 3% per rail, measured from these feed
+points, with 1.5% inside a lane and 1.5% at the top. The drop of the chip's
+own grid up to the feed points comes on top of this. Chip TopMetal2 lines wider than 5 um
 that run beside the block's straps for more than 50 um must keep 5 um of
 spacing (the kit's TM2.bR).
 
@@ -141,25 +148,80 @@ chip has no memory BIST access to them.
 8 Hand-off views
 ================
 
-The Makefile builds the hand-off views listed below for the block, and the
-same views of the lane, which the top level uses. The README gives the
-targets.
+The block is handed off with the views listed below, and the lane with the
+same views, because the top level uses them. Each level's views are written
+into a folder of their own, named after the level (``echidna_ce`` or
+``echidna_lane``), whose ``MANIFEST.txt`` lists every file with its size,
+SHA-256 sum, kit and the file that it was copied or written from.
 
-===========  ===============================================================
-View         Content
-===========  ===============================================================
-GDS          layout, with the lanes and SRAMs merged
-LEF          abstract with pins, blockages and supply pins
-Liberty      timing views at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-             and fast (1.32 V, -40 C), one corner each
-Netlist      routed Verilog netlist
-SPEF         extracted parasitics
-SDC          constraints for the ``func`` and ``shift`` modes
-===========  ===============================================================
+========  ============================  =========================================
+View      File                          Use
+========  ============================  =========================================
+GDS       ``LEVEL.gds``                 layout for the chip's merge, the block's
+                                        with the lanes and SRAMs merged
+LEF       ``LEVEL.lef``                 abstract with pins, blockages and supply
+                                        pins, for placement and routing
+Liberty   ``LEVEL_CORNER.lib``          timing model at one corner
+Netlist   ``LEVEL.v``                   routed Verilog netlist
+SPEF      ``LEVEL_CORNER.spef``         extracted parasitics at one corner
+Database  ``LEVEL.odb``, ``LEVEL.def``  routed database, for ECOs
+SDC       ``LEVEL.MODE.sdc``            constraints of the ``func`` and
+                                        ``shift`` modes
+========  ============================  =========================================
 
-The kit's SRAM models have no fast corner at -40 C. The fast views combine
-the cells at -40 C with the SRAMs at -55 C, the nearest that the kit
+The corners are slow (``slow_1p08V_125C``, 1.08 V, 125 C), typical
+(``typ_1p20V_25C``, 1.20 V, 25 C) and fast (``fast_1p32V_m40C``, 1.32 V,
+-40 C). The kit's SRAM models have no fast corner at -40 C. The fast views
+combine the cells at -40 C with the SRAMs at -55 C, the nearest that the kit
 provides.
+
+The views are built from the routed databases as they stand, and the targets
+never rebuild a layout. Two states are handed off, each with its own kit, as
+listed below.
+
+========  ====================  =======================  =================================
+State     Target                Layouts from             Kit
+========  ====================  =======================  =================================
+frozen    ``make handoff``      ``build/echidna_lane``,  installed kit
+                                ``build/echidna_ce``
+post-ECO  ``make handoff-eco``  ``build/eco``            updated kit, cell Liberty from
+                                                         ``build/kit/lib``
+========  ====================  =======================  =================================
+
+The views go to ``build/handoff/frozen`` and ``build/handoff/eco``. The
+updated kit is derived from the installed one by ``flow/kit/kit_update.py``,
+and the cells that it bans are committed in ``flow/kit/banned_cells.txt``.
+The post-ECO views read the updated kit's cell Liberty and the post-ECO
+lane's views, and keep the installed kit's SRAM models and technology LEF.
+They can be built only once the ECO has written its layouts.
+
+The lane's abstract is the one that the top level was built with. The
+block's abstract is written from its routed database, and its blockages are
+then cut back to the L, because the writer blocks the whole bounding box.
+Its OVERLAP layer gives the L, so that the notch stays free for the key
+manager and the TRNG.
+
+Each Liberty view is written from the routed level and its parasitics, with
+only its own corner loaded, in functional mode. The scan enable is left
+free, so that the scan ports keep their arcs for shift, and the port drivers
+are left out, so that the chip's own drivers are timed. The block's views
+time the lanes through the lane's views of the same corner. The model leaves
+out the exceptions that name an end point (the crossings between ``clk`` and
+``ring_clk``), so it can be tighter than the block.
+
+The SPEF files are the flow's extraction, with the capacitance scaled by
+1.12 at slow and 0.88 at fast, as sign-off times them. The typical file is
+the extraction unscaled.
+
+The SDC files stand alone. The project's constraints count the port budgets
+from the mean clock arrival at the registers, which the sign-off helper
+measures on the layout. In the hand-off files the budgets count from the
+clock pin of the register nearest that mean at the slow corner, which they
+name, and the clocks are propagated. Each mode is timed at the slow corner
+on the routed layout with both files, and the target fails unless every
+path group and clock has the same number of timed endpoints and a worst
+setup and hold slack within 1 ps, or if a hand-off file sources a file or
+names a tool.
 
 9 Open items
 ============

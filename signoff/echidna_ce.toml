@@ -33,6 +33,84 @@ lib   = { slow = "build/echidna_lane/views/echidna_lane_slow.lib", typical = "bu
 extra_rules = false
 
 # ------------------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------------------
+
+# The chip joins each TopMetal2 strap at its two ends on the block's edge, as
+# the integration notes state, and at no other point.
+# begin power sources (written by flow/ce/power_sources.py)
+[power]
+sources.VDD = [
+    ["TopMetal2", 1.96, 44.80], ["TopMetal2", 5212.28, 44.80], ["TopMetal2", 1.96, 104.80],
+    ["TopMetal2", 5212.28, 104.80], ["TopMetal2", 1.96, 164.80], ["TopMetal2", 5212.28, 164.80],
+    ["TopMetal2", 1.96, 224.80], ["TopMetal2", 5212.28, 224.80], ["TopMetal2", 1.96, 284.80],
+    ["TopMetal2", 5212.28, 284.80], ["TopMetal2", 1.96, 344.80], ["TopMetal2", 5212.28, 344.80],
+    ["TopMetal2", 1.96, 404.80], ["TopMetal2", 5212.28, 404.80], ["TopMetal2", 1.96, 464.80],
+    ["TopMetal2", 5212.28, 464.80], ["TopMetal2", 1.96, 524.80], ["TopMetal2", 5212.28, 524.80],
+    ["TopMetal2", 1.96, 584.80], ["TopMetal2", 5212.28, 584.80], ["TopMetal2", 1.96, 644.80],
+    ["TopMetal2", 3227.56, 644.80], ["TopMetal2", 1.96, 704.80], ["TopMetal2", 3227.56, 704.80],
+    ["TopMetal2", 1.96, 764.80], ["TopMetal2", 3227.56, 764.80], ["TopMetal2", 1.96, 824.80],
+    ["TopMetal2", 3227.56, 824.80], ["TopMetal2", 1.96, 884.80], ["TopMetal2", 3227.56, 884.80],
+    ["TopMetal2", 1.96, 944.80], ["TopMetal2", 3227.56, 944.80], ["TopMetal2", 1.96, 1004.80],
+    ["TopMetal2", 3227.56, 1004.80], ["TopMetal2", 1.96, 1064.80], ["TopMetal2", 3227.56, 1064.80],
+    ["TopMetal2", 1.96, 1124.80], ["TopMetal2", 3227.56, 1124.80], ["TopMetal2", 1.96, 1184.80],
+    ["TopMetal2", 3227.56, 1184.80], ["TopMetal2", 1.96, 1244.80], ["TopMetal2", 3227.56, 1244.80],
+    ["TopMetal2", 1.96, 1304.80], ["TopMetal2", 3227.56, 1304.80], ["TopMetal2", 1.96, 1364.80],
+    ["TopMetal2", 3227.56, 1364.80], ["TopMetal2", 1.96, 1424.80], ["TopMetal2", 3227.56, 1424.80],
+    ["TopMetal2", 1.96, 1484.80], ["TopMetal2", 3227.56, 1484.80], ["TopMetal2", 1.96, 1544.80],
+    ["TopMetal2", 3227.56, 1544.80], ["TopMetal2", 1.96, 1604.80], ["TopMetal2", 3227.56, 1604.80],
+    ["TopMetal2", 1.96, 1664.80], ["TopMetal2", 3227.56, 1664.80], ["TopMetal2", 1.96, 1724.80],
+    ["TopMetal2", 3227.56, 1724.80], ["TopMetal2", 1.96, 1784.80], ["TopMetal2", 3227.56, 1784.80],
+    ["TopMetal2", 1.96, 1844.80], ["TopMetal2", 3227.56, 1844.80], ["TopMetal2", 1.96, 1904.80],
+    ["TopMetal2", 3227.56, 1904.80], ["TopMetal2", 1.96, 1964.80], ["TopMetal2", 3227.56, 1964.80],
+    ["TopMetal2", 1.96, 2024.80], ["TopMetal2", 3227.56, 2024.80], ["TopMetal2", 1.96, 2084.80],
+    ["TopMetal2", 3227.56, 2084.80], ["TopMetal2", 1.96, 2144.80], ["TopMetal2", 3227.56, 2144.80],
+    ["TopMetal2", 1.96, 2204.80], ["TopMetal2", 3227.56, 2204.80], ["TopMetal2", 1.96, 2264.80],
+    ["TopMetal2", 3227.56, 2264.80], ["TopMetal2", 1.96, 2324.80], ["TopMetal2", 3227.56, 2324.80],
+    ["TopMetal2", 1.96, 2384.80], ["TopMetal2", 3227.56, 2384.80], ["TopMetal2", 1.96, 2444.80],
+    ["TopMetal2", 3227.56, 2444.80], ["TopMetal2", 1.96, 2504.80], ["TopMetal2", 3227.56, 2504.80],
+    ["TopMetal2", 1.96, 2564.80], ["TopMetal2", 3227.56, 2564.80], ["TopMetal2", 1.96, 2624.80],
+    ["TopMetal2", 3227.56, 2624.80], ["TopMetal2", 1.96, 2684.80], ["TopMetal2", 3227.56, 2684.80],
+    ["TopMetal2", 1.96, 2744.80], ["TopMetal2", 3227.56, 2744.80], ["TopMetal2", 1.96, 2804.80],
+    ["TopMetal2", 3227.56, 2804.80]
+]
+sources.VSS = [
+    ["TopMetal2", 1.96, 14.80], ["TopMetal2", 5212.28, 14.80], ["TopMetal2", 1.96, 74.80],
+    ["TopMetal2", 5212.28, 74.80], ["TopMetal2", 1.96, 134.80], ["TopMetal2", 5212.28, 134.80],
+    ["TopMetal2", 1.96, 194.80], ["TopMetal2", 5212.28, 194.80], ["TopMetal2", 1.96, 254.80],
+    ["TopMetal2", 5212.28, 254.80], ["TopMetal2", 1.96, 314.80], ["TopMetal2", 5212.28, 314.80],
+    ["TopMetal2", 1.96, 374.80], ["TopMetal2", 5212.28, 374.80], ["TopMetal2", 1.96, 434.80],
+    ["TopMetal2", 5212.28, 434.80], ["TopMetal2", 1.96, 494.80], ["TopMetal2", 5212.28, 494.80],
+    ["TopMetal2", 1.96, 554.80], ["TopMetal2", 5212.28, 554.80], ["TopMetal2", 1.96, 614.80],
+    ["TopMetal2", 3227.56, 614.80], ["TopMetal2", 1.96, 674.80], ["TopMetal2", 3227.56, 674.80],
+    ["TopMetal2", 1.96, 734.80], ["TopMetal2", 3227.56, 734.80], ["TopMetal2", 1.96, 794.80],
+    ["TopMetal2", 3227.56, 794.80], ["TopMetal2", 1.96, 854.80], ["TopMetal2", 3227.56, 854.80],
+    ["TopMetal2", 1.96, 914.80], ["TopMetal2", 3227.56, 914.80], ["TopMetal2", 1.96, 974.80],
+    ["TopMetal2", 3227.56, 974.80], ["TopMetal2", 1.96, 1034.80], ["TopMetal2", 3227.56, 1034.80],
+    ["TopMetal2", 1.96, 1094.80], ["TopMetal2", 3227.56, 1094.80], ["TopMetal2", 1.96, 1154.80],
+    ["TopMetal2", 3227.56, 1154.80], ["TopMetal2", 1.96, 1214.80], ["TopMetal2", 3227.56, 1214.80],
+    ["TopMetal2", 1.96, 1274.80], ["TopMetal2", 3227.56, 1274.80], ["TopMetal2", 1.96, 1334.80],
+    ["TopMetal2", 3227.56, 1334.80], ["TopMetal2", 1.96, 1394.80], ["TopMetal2", 3227.56, 1394.80],
+    ["TopMetal2", 1.96, 1454.80], ["TopMetal2", 3227.56, 1454.80], ["TopMetal2", 1.96, 1514.80],
+    ["TopMetal2", 3227.56, 1514.80], ["TopMetal2", 1.96, 1574.80], ["TopMetal2", 3227.56, 1574.80],
+    ["TopMetal2", 1.96, 1634.80], ["TopMetal2", 3227.56, 1634.80], ["TopMetal2", 1.96, 1694.80],
+    ["TopMetal2", 3227.56, 1694.80], ["TopMetal2", 1.96, 1754.80], ["TopMetal2", 3227.56, 1754.80],
+    ["TopMetal2", 1.96, 1814.80], ["TopMetal2", 3227.56, 1814.80], ["TopMetal2", 1.96, 1874.80],
+    ["TopMetal2", 3227.56, 1874.80], ["TopMetal2", 1.96, 1934.80], ["TopMetal2", 3227.56, 1934.80],
+    ["TopMetal2", 1.96, 1994.80], ["TopMetal2", 3227.56, 1994.80], ["TopMetal2", 1.96, 2054.80],
+    ["TopMetal2", 3227.56, 2054.80], ["TopMetal2", 1.96, 2114.80], ["TopMetal2", 3227.56, 2114.80],
+    ["TopMetal2", 1.96, 2174.80], ["TopMetal2", 3227.56, 2174.80], ["TopMetal2", 1.96, 2234.80],
+    ["TopMetal2", 3227.56, 2234.80], ["TopMetal2", 1.96, 2294.80], ["TopMetal2", 3227.56, 2294.80],
+    ["TopMetal2", 1.96, 2354.80], ["TopMetal2", 3227.56, 2354.80], ["TopMetal2", 1.96, 2414.80],
+    ["TopMetal2", 3227.56, 2414.80], ["TopMetal2", 1.96, 2474.80], ["TopMetal2", 3227.56, 2474.80],
+    ["TopMetal2", 1.96, 2534.80], ["TopMetal2", 3227.56, 2534.80], ["TopMetal2", 1.96, 2594.80],
+    ["TopMetal2", 3227.56, 2594.80], ["TopMetal2", 1.96, 2654.80], ["TopMetal2", 3227.56, 2654.80],
+    ["TopMetal2", 1.96, 2714.80], ["TopMetal2", 3227.56, 2714.80], ["TopMetal2", 1.96, 2774.80],
+    ["TopMetal2", 3227.56, 2774.80], ["TopMetal2", 1.96, 2834.80], ["TopMetal2", 3227.56, 2834.80]
+]
+# end power sources
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
