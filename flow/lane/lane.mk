@@ -142,7 +142,7 @@ $(LANE_BUILD)/groute/groute.odb: $(LANE_BUILD)/groute/inputs.sha
 # ------------------------------------------------------------------------------
 
 $(LANE_BUILD)/route/inputs.sha: $(LANE_BUILD)/groute/groute.odb FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/route.tcl $(LANE_EXTRACT)
+	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/route.tcl flow/lane/balance.tcl flow/common/hold_pad.tcl $(LANE_EXTRACT)
 
 $(LANE_BUILD)/route/route.odb: $(LANE_BUILD)/route/inputs.sha
 	$(LANE_LATE_ENV) $(call run_pnr_route,flow/lane/route.tcl,$(@D)/route.log)

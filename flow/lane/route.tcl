@@ -27,6 +27,11 @@ read_routed_parasitics $reports [list $kit/sg13g2_sram/lef/$sram_master.lef]
 puts [format "routed slack: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
 
+# Clock branches to the latest one, on the routed wires
+source $::env(FLOW_DIR)/lane/balance.tcl
+source $::env(FLOW_DIR)/common/hold_pad.tcl
+balance_clock_gates sg13g2_buf_1 1.0 0.05 10 $reports/balance.rpt
+
 # A driver with no larger size (xnor2_1 on the comparison nets between the
 # two halves) can be over the library's slew limit of 2.5 ns on its long
 # wire. Its net gets a buffer right after it.
@@ -60,7 +65,32 @@ puts "drivers upsized for load: $upsized"
 # The last setup misses, on the same comparison paths, are mended by sizing
 # and buffering.
 repair_timing -setup -setup_margin 0.05 -sequence {size buffer}
+unset_case_analysis [get_ports scan_en]
+pad_hold_misses sg13g2_buf_1 0.02 1.0 3 $reports/hold_pad.rpt
+set_case_analysis 0 [get_ports scan_en]
 
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 \
+               -top_routing_layer Metal5 \
+               -verbose 1
+
+# ------------------------------------------------------------------------------
+# Second balancing round
+# ------------------------------------------------------------------------------
+
+# The new buffers' own wires and the rerouted branch nets leave the branch
+# means 0.3 ns apart. A second round on the extracted wires aims at the
+# latest mean once 90% of the registers are counted, so that no single late
+# branch sets it, and pads the hold misses with a wider margin, because the
+# last route moves them again.
+read_routed_parasitics $reports [list $kit/sg13g2_sram/lef/$sram_master.lef]
+puts [format "second routed slack: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+global_route -start_incremental
+balance_clock_gates sg13g2_buf_1 0.9 0.05 10 $reports/balance_second.rpt
+unset_case_analysis [get_ports scan_en]
+pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $reports/hold_pad_second.rpt
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 \

@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------------
+# hold_pad.tcl
+# Buffers in front of the registers that miss hold
+# ------------------------------------------------------------------------------
+
+# The router's own hold repair also pads every endpoint that meets hold by
+# less than its crosstalk allowance, which after the balancing added 790
+# buffers and cost 1.5 ns of setup. The few real misses get one buffer in
+# front of the register pin instead, where setup has room for it.
+proc pad_hold_misses {buffer_cell margin setup_room rounds report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set out [open $report w]
+    set padded 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            lappend pins [list [get_full_name $pin] [get_property $path slack]]
+        }
+        if {[llength $pins] == 0} break
+        foreach entry $pins {
+            lassign $entry name slack
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup < $setup_room} {
+                puts $out [format "%-70s hold %7.3f setup %7.3f  kept" $name $slack $setup]
+                continue
+            }
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            set location [$inst getLocation]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                -buffer_name hold_pad -net_name hold_pad_net
+            puts $out [format "%-70s hold %7.3f setup %7.3f  padded" $name $slack $setup]
+            incr padded
+        }
+    }
+    close $out
+    puts "hold misses padded: $padded buffers"
+}
