@@ -13,7 +13,11 @@ set mode     $::env(CE_MODE)
 # One corner a session, so that no corner's clock latency leaks into another
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+set cell_libs $platform/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+    set cell_libs $::env(CELL_LIB_DIR)
+}
+read_liberty $cell_libs/sg13g2_stdcell_$cell_corner.lib
 foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

@@ -7,6 +7,12 @@ set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams    {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
+# Cell views of the installed kit, or of the updated kit in the ECO
+set cell_libs $platform/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+    set cell_libs $::env(CELL_LIB_DIR)
+}
+
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -17,14 +23,14 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {[info exists ::env(CE_CORNERS)]} {
     define_corners {*}$::env(CE_CORNERS)
     foreach corner $::env(CE_CORNERS) {
-        read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+        read_liberty -corner $corner $cell_libs/sg13g2_stdcell_[dict get $cell_corners $corner].lib
         foreach sram $srams {
             read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
         }
         read_liberty -corner $corner $::env(CE_LANE_VIEWS)/echidna_lane_$corner.lib
     }
 } else {
-    read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $::env(CE_CORNER)].lib
+    read_liberty $cell_libs/sg13g2_stdcell_[dict get $cell_corners $::env(CE_CORNER)].lib
     foreach sram $srams {
         read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $::env(CE_CORNER)].lib
     }

@@ -6,6 +6,11 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# The ECO extracts with the updated kit's rules
+if {[info exists ::env(EXTRACT_RULES)]} {
+    set rules $::env(EXTRACT_RULES)
+}
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(EXTRACT_MACRO_LEFS) {

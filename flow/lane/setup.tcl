@@ -7,6 +7,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
+# Cell views of the installed kit, or of the updated kit in the ECO
+set cell_libs $platform/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+    set cell_libs $::env(CELL_LIB_DIR)
+}
+
 # The SRAM views of the fast corner are characterized at -55 C.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow_1p08V_125C"}]
 set sram_corners {
@@ -26,11 +32,11 @@ read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 if {[info exists ::env(CORNERS)]} {
     define_corners {*}$::env(CORNERS)
     foreach name $::env(CORNERS) {
-        read_liberty -corner $name $platform/lib/sg13g2_stdcell_$name.lib
+        read_liberty -corner $name $cell_libs/sg13g2_stdcell_$name.lib
         read_liberty -corner $name $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_corners $name].lib
     }
 } else {
-    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    read_liberty $cell_libs/sg13g2_stdcell_$corner.lib
     read_liberty $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_corners $corner].lib
 }
 
