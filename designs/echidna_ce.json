@@ -71,7 +71,8 @@
       "+test=reset_sweep +reset=ring +steps=40 +seed=7",
       "+test=reset_sweep +reset=core +steps=40 +seed=8",
       "+test=framing +seed=9",
-      "+test=order +seed=10"
+      "+test=order +seed=10",
+      "+test=timing +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

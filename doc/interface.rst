@@ -165,6 +165,26 @@ beat lacks ``s_axis_tlast``. A unit that ends early, or whose beat 514 lacks
 ``s_axis_tlast``, is refused. The beat after the end of a unit is the first
 header beat of the next.
 
+A unit that is neither refused at its first header beat nor ended at its
+second makes its T(0) request at the second header beat. The shared round
+unit takes a request in the last of four load cycles, which start as soon as
+it is free, and the first header beat of the next unit can be accepted two
+cycles after that. With no key expansion in progress the times are fixed, as
+listed below.
+
+* An idle round unit takes the request 6 cycles after the handshake of the
+  second header beat, so the next first header beat can be accepted 8 cycles
+  after that handshake.
+* A request made while the round unit still encrypts the T(0) of an earlier
+  unit is taken exactly 294 cycles after the earlier request. The next first
+  header beat can then be accepted 302 cycles after the second header beat of
+  the earlier unit.
+
+A key round that has already started when a request arrives is finished
+first and delays both. Only units that end early can make requests faster
+than the round unit serves them, because a whole unit takes at least 1,028
+cycles at the host input.
+
 3.5 Host output
 ---------------
 
@@ -270,6 +290,32 @@ word starts a new load. A load whose word 12 lacks ``key_last`` is also
 discarded, and words are then dropped up to and including the next word
 with ``key_last``. In both cases the key stays invalid. A core reset during
 a load discards it, and the key manager must start again from word 1.
+
+4.4 Load timing
+---------------
+
+The expansion of a load starts at the handshake of word 12. Its time is
+counted from that handshake to the first cycle in which an accepted first
+header beat sees the new valid bit set, and a header accepted one cycle
+earlier sees it clear. The first word of the next load, for a context that
+is disabled and has no unit in flight, is taken one cycle later if it has
+been on offer since the end of the load.
+
+The times are listed below. They hold when no T(0) request is served during
+the expansion, because a tweak encryption has priority and the expansion
+pauses until it ends.
+
+==========  ======================================  ===============
+Key         Lanes                                   Cycles
+==========  ======================================  ===============
+K1          idle                                    exactly 294
+K1          streaming, at any rate up to full rate  at most 400
+K2          idle or streaming                       exactly 291
+==========  ======================================  ===============
+
+A streaming lane writes a round key only in a read cycle that no block
+needs, so the K1 time under traffic depends on the slot pattern of the
+lanes. K2 is expanded into the tweak SRAMs and does not wait for the lanes.
 
 5 Seed port
 ===========

@@ -708,6 +708,150 @@ module echidna_ce_tb;
   endtask
 
   // ==========================================================================
+  // Key load and tweak request timing
+  // ==========================================================================
+
+  localparam int K1_VALID_IDLE    = 294;
+  localparam int K2_VALID_IDLE    = 291;
+  localparam int K1_VALID_STREAM  = 400;
+  localparam int REQUEST_IDLE     = 8;
+  localparam int REQUEST_QUEUED   = 302;
+
+  // Handshake cycles, counted as the env counts header acceptance
+  longint key_handshake = 0;
+  longint header_handshake [$];
+
+  always @(posedge clk) begin
+    if (rst_n && key_valid && key_ready === 1'b1)
+      key_handshake = u_env.cycle;
+    if (rst_n && s_axis_tvalid && s_axis_tready === 1'b1)
+      header_handshake.push_back(u_env.cycle);
+  end
+
+  // A discarded one-word load for context 15, whose handshake shows when the port takes a word again
+  task automatic probe_key_port(output longint taken);
+    u_env.key_words(15, 1'b1, u_env.random_key(), 1, 1'b1);
+    taken = key_handshake;
+  endtask
+
+  // Offers a unit so that its first header beat meets s_axis_tready in the given cycle.
+  task automatic send_unit_in(input logic [3:0] ctx, input longint target, output output_unit unit);
+    int id = u_env.next_unit_id;
+    do begin
+      @(posedge clk);
+      #1;
+    end while (u_env.cycle < target);
+    if (u_env.cycle != target)
+      u_env.report($sformatf("unit for cycle %0d offered too late", target));
+    u_env.send_unit(ctx, 1'b0);
+    while (u_env.out_queue.size() == 0 || u_env.out_queue[$].id != id)
+      u_env.wait_cycles(1);
+    unit = u_env.out_queue[$];
+    if (unit.header_cycle != target)
+      u_env.report($sformatf("header of unit %0d accepted in cycle %0d, offered for %0d", id, unit.header_cycle, target));
+  endtask
+
+  // Loads a key of a disabled context, enables the context during the expansion, and sends a
+  // unit whose header comes the given number of cycles after the last key word.
+  task automatic probe_valid(input int ctx, input bit tweak, input int after, input bit expect_valid);
+    longint      last;
+    longint      taken;
+    output_unit  unit;
+    int          expected = tweak ? K2_VALID_IDLE : K1_VALID_IDLE;
+    string       name = tweak ? "K2" : "K1";
+
+    u_env.load_key(ctx, tweak, u_env.random_key());
+    last = key_handshake;
+    fork
+      u_env.ring_write(CTX_ENABLE, u_env.ring_enable | bit_of(ctx));
+      probe_key_port(taken);
+      send_unit_in(4'(ctx), last + after, unit);
+    join
+    u_env.wait_idle();
+    if (unit.refused_seen == expect_valid)
+      u_env.report($sformatf("%s of context %0d %s for a header %0d cycles after its last word", name, ctx,
+                             expect_valid ? "not yet valid" : "already valid", after));
+    if (taken - last != expected + 1)
+      u_env.report($sformatf("%s of context %0d: next load taken %0d cycles after the last word, expected %0d", name,
+                             ctx, taken - last, expected + 1));
+    u_env.note($sformatf("%s idle: header at +%0d %s, next word taken at +%0d", name, after,
+                         unit.refused_seen ? "refused" : "processed", taken - last));
+    u_env.set_enable(u_env.ring_enable & ~bit_of(ctx));
+    u_env.wait_keys(tweak ? 16'h0000 : bit_of(ctx), tweak ? bit_of(ctx) : 16'h0000);
+  endtask
+
+  task automatic test_timing();
+    int      episodes = 6;
+    longint  last;
+    longint  taken;
+    longint  second;
+
+    void'($value$plusargs("episodes=%d", episodes));
+    u_env.start_up();
+
+    // Key valid with the engine idle
+    u_env.load_key(6, 1'b1, u_env.random_key());
+    u_env.load_key(7, 1'b0, u_env.random_key());
+    u_env.wait_keys(16'h0080, 16'h0040);
+    probe_valid(6, 1'b0, K1_VALID_IDLE - 1, 1'b0);
+    probe_valid(6, 1'b0, K1_VALID_IDLE, 1'b1);
+    probe_valid(7, 1'b1, K2_VALID_IDLE - 1, 1'b0);
+    probe_valid(7, 1'b1, K2_VALID_IDLE, 1'b1);
+
+    // Tweak requests: two units ended at their first data beat, then a whole one
+    u_env.set_enable(16'h00c0);
+    header_handshake.delete();
+    u_env.send_unit(4'd6, 1'b0, FRAME_EARLY_LAST, 3);
+    u_env.send_unit(4'd7, 1'b1, FRAME_EARLY_LAST, 3);
+    u_env.send_unit(4'd6, 1'b1);
+    u_env.wait_idle();
+    if (header_handshake.size() < 7) begin
+      u_env.report("tweak request units incomplete");
+    end else begin
+      second = header_handshake[1];
+      u_env.note($sformatf("tweak requests: next headers at +%0d and +%0d", header_handshake[3] - second,
+                           header_handshake[6] - second));
+      if (header_handshake[3] - second != REQUEST_IDLE)
+        u_env.report($sformatf("header %0d cycles after the request to an idle unit, expected %0d",
+                               header_handshake[3] - second, REQUEST_IDLE));
+      if (header_handshake[6] - second != REQUEST_QUEUED)
+        u_env.report($sformatf("header %0d cycles after the request ahead of a queued one, expected %0d",
+                               header_handshake[6] - second, REQUEST_QUEUED));
+    end
+
+    // K1 load while all four lanes stream at full rate. Each episode starts from an idle
+    // engine with one unit, whose whole input is taken before its first block is dispatched,
+    // so no tweak request falls into the expansion.
+    u_env.set_enable(16'h0000);
+    prepare(16'h0003);
+    u_env.set_enable(16'h0003);
+    /* verilator unroll_disable */
+    for (int e = 0; e < episodes; e++) begin
+      int id = u_env.next_unit_id;
+      bit tweak = e == episodes - 1;
+      u_env.send_unit(4'(e % 2), 1'($urandom));
+      u_env.wait_sent();
+      u_env.wait_cycles($urandom_range(200, 20));
+      u_env.load_key(2 + e % 4, tweak, u_env.random_key());
+      last = key_handshake;
+      probe_key_port(taken);
+      if (u_env.out_queue.size() == 0 || u_env.out_queue[0].id != id || u_env.out_beat != 0)
+        u_env.report("key load in the streaming episode did not overlap the dispatch");
+      u_env.note($sformatf("%s while streaming: next word taken at +%0d", tweak ? "K2" : "K1", taken - last));
+      if (tweak && taken - last != K2_VALID_IDLE + 1)
+        u_env.report($sformatf("K2 while streaming: next load taken %0d cycles after the last word, expected %0d",
+                               taken - last, K2_VALID_IDLE + 1));
+      if (!tweak && taken - last > K1_VALID_STREAM + 1)
+        u_env.report($sformatf("K1 while streaming: next load taken %0d cycles after the last word, limit %0d",
+                               taken - last, K1_VALID_STREAM + 1));
+      u_env.wait_idle();
+    end
+    u_env.wait_keys(16'h003f, 16'h000b);
+    u_env.wait_ns(1500);
+    u_env.check_registers();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -722,7 +866,7 @@ module echidna_ce_tb;
                          u_env.clk_period, u_env.ring_phase));
     if (!(selected("workload") || selected("mixed") || selected("keys") || selected("ring")
           || selected("reset_traffic") || selected("reset_minimum") || selected("reset_sweep") || selected("framing")
-          || selected("order"))) begin
+          || selected("order") || selected("timing"))) begin
       u_env.report($sformatf("unknown test %s", u_env.test_name));
       u_env.finish();
     end
@@ -800,6 +944,14 @@ module echidna_ce_tb;
     #(POWER_UP);
     if (selected("order")) begin
       test_order();
+      u_env.finish();
+    end
+  end
+
+  initial begin
+    #(POWER_UP);
+    if (selected("timing")) begin
+      test_timing();
       u_env.finish();
     end
   end
