@@ -78,7 +78,11 @@ def main():
                   if COPY.match(cell.name) and COPY.match(cell.name).group(1) in masters)
     if left:
         sys.exit(f"gds_fold.py: copies differ from the masters of the top: {', '.join(left[:10])}")
-    layout.write(args.out)
+    # Without timestamps the same layout always gives the same file, which
+    # sign-off's levels check compares with the lane's own run.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: {len(folded)} copies folded, {len(kept)} unequal copies kept apart "
           f"({', '.join(kept[:5])}{' and more' if len(kept) > 5 else ''})")
 

@@ -43,7 +43,11 @@ def main():
     if empty:
         sys.exit(f"gds_merge.py: no layout for {', '.join(empty)}")
 
-    layout.write(args.out)
+    # Without timestamps the same layout always gives the same file, which
+    # sign-off's levels check compares with the lane's own run.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: {len(list(top[0].each_child_cell()))} masters, top cell {args.top}")
 
 
