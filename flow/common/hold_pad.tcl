@@ -3,6 +3,13 @@
 # Buffers in front of the registers that miss hold
 # ------------------------------------------------------------------------------
 
+# A new cell joins the placement group of the cell that it serves, so that
+# the legalizer keeps it in the same datapath region.
+proc join_placement_group {new_inst reference} {
+    set group [$reference getGroup]
+    if {$group ne "NULL"} { $group addInst $new_inst }
+}
+
 # The router's own hold repair also pads every endpoint that meets hold by
 # less than its crosstalk allowance, which after the balancing added 790
 # buffers and cost 1.5 ns of setup. The few real misses get one buffer in
@@ -30,9 +37,10 @@ proc pad_hold_misses {buffer_cell margin setup_room rounds report} {
             }
             set inst [$block findInst [get_full_name [$pin instance]]]
             set location [$inst getLocation]
-            insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
                 -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-                -buffer_name hold_pad -net_name hold_pad_net
+                -buffer_name hold_pad -net_name hold_pad_net]
+            join_placement_group [sta::sta_to_db_inst $buffer] $inst
             puts $out [format "%-70s hold %7.3f setup %7.3f  padded" $name $slack $setup]
             incr padded
         }

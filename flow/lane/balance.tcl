@@ -79,8 +79,9 @@ proc balance_clock_gates {buffer_cell share tolerance max_buffers report} {
         set y [expr {[lindex $location 1] / double($dbu)}]
         while {$latest - $mean > $tolerance && $added < $max_buffers} {
             set gclk [get_nets -of_objects [get_pins $gate/GCLK]]
-            insert_buffer -buffer_cell $buffer_cell -net $gclk -location [list $x $y] \
-                -buffer_name clock_balance -net_name clock_balance_net
+            set buffer [insert_buffer -buffer_cell $buffer_cell -net $gclk -location [list $x $y] \
+                -buffer_name clock_balance -net_name clock_balance_net]
+            join_placement_group [sta::sta_to_db_inst $buffer] $inst
             incr added
             set mean [branch_mean_arrival $sinks]
         }

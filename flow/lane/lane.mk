@@ -142,7 +142,7 @@ $(LANE_BUILD)/groute/groute.odb: $(LANE_BUILD)/groute/inputs.sha
 # ------------------------------------------------------------------------------
 
 $(LANE_BUILD)/route/inputs.sha: $(LANE_BUILD)/groute/groute.odb FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/route.tcl flow/lane/balance.tcl flow/common/hold_pad.tcl $(LANE_EXTRACT)
+	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) flow/lane/route.tcl flow/lane/balance.tcl flow/common/hold_pad.tcl flow/common/electrical.tcl $(LANE_EXTRACT)
 
 $(LANE_BUILD)/route/route.odb: $(LANE_BUILD)/route/inputs.sha
 	$(LANE_LATE_ENV) $(call run_pnr_route,flow/lane/route.tcl,$(@D)/route.log)
@@ -166,7 +166,7 @@ $(LANE_BUILD)/final/final.odb: $(LANE_BUILD)/final/inputs.sha
 	$(PYTHON) flow/common/log_scan.py $(@D)/final.log $(PNR_SDC_FAULTS)
 	cat $(@D)/summary.rpt
 
-$(LANE_BUILD)/final/final.gds: $(LANE_BUILD)/final/final.odb
+$(LANE_BUILD)/final/final.gds: $(LANE_BUILD)/final/final.odb flow/common/gds_merge.py
 	$(PYTHON) flow/common/gds_merge.py --def $(@D)/final.def $(LANE_GDS_INPUTS) --top echidna_lane --out $@
 	$(call picture,$(@D)/final.def,$(@D)/final.png)
 

@@ -30,37 +30,15 @@ global_route -start_incremental
 # Clock branches to the latest one, on the routed wires
 source $::env(FLOW_DIR)/lane/balance.tcl
 source $::env(FLOW_DIR)/common/hold_pad.tcl
+source $::env(FLOW_DIR)/common/electrical.tcl
 balance_clock_gates sg13g2_buf_1 1.0 0.05 10 $reports/balance.rpt
 
 # A driver with no larger size (xnor2_1 on the comparison nets between the
 # two halves) can be over the library's slew limit of 2.5 ns on its long
-# wire. Its net gets a buffer right after it.
-set_max_transition 2.3 [current_design]
-with_output_to_variable report {report_check_types -max_slew -violators}
-set slow_nets {}
-foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-    lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-}
-foreach name [lsort -unique $slow_nets] {
-    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -buffer_name slew_buffer -net_name slew_net
-}
-puts "nets buffered for slew: [llength [lsort -unique $slow_nets]]"
-
-# A driver over its load limit in the library takes the next size of its
-# cell. The flow's own margin on the load is not loaded in this stage,
-# because as a limit on the whole design it also holds the largest drivers.
-with_output_to_variable report {report_check_types -max_capacitance -violators}
-set upsized 0
-foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-    set inst [[ord::get_db_block] findInst [get_full_name [[get_pins $pin] instance]]]
-    if {![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
-    set bigger [[ord::get_db] findMaster $family[expr {$size * 2}]]
-    if {$bigger ne "NULL"} {
-        $inst swapMaster $bigger
-        incr upsized
-    }
-}
-puts "drivers upsized for load: $upsized"
+# wire, and its net gets a buffer after it. A driver over its load limit
+# takes the next size.
+buffer_slow_nets 2.3 sg13g2_buf_4
+upsize_loaded_drivers
 
 # The last setup misses, on the same comparison paths, are mended by sizing
 # and buffering.
