@@ -29,6 +29,7 @@ include flow/lane/lane.mk
 -include flow/ce/ce.mk
 include flow/handoff/handoff.mk
 include flow/kit/kit.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -68,21 +69,24 @@ ce-scan-shift: $(CE_BUILD)/final/final.odb $(LANE_BUILD)/final/final.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels rebuilt to GDS from the committed files, the project's own
-# checks on the routed layouts, then a whole sign-off run of the lane and of
-# the top, whose levels check reads the lane's run. It runs outside CI. Every
-# step runs even when an earlier one fails, and the target fails at the end
-# if any did. SIGNOFF_ARGS goes to both runs (--record after a change that
-# moves the main figures).
+# Both levels rebuilt to GDS from the committed files, the updated kit and
+# both ECOs, the project's own checks on the frozen and the post-ECO layouts,
+# then four whole sign-off runs one after the other: the frozen lane and top,
+# and the post-ECO lane and top, whose levels checks read the lane's runs. It
+# runs outside CI. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did. SIGNOFF_ARGS goes to every run (--record
+# after a change that moves the main figures).
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift
+SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat
+SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco
 
-signoff: lane ce
+signoff: lane ce lane-eco ce-eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	sh tests/xcheck/run.sh || failed="$$failed xcheck"; \
-	signoff run signoff/echidna_lane.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-lane"; \
-	signoff run signoff/echidna_ce.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-ce"; \
+	for run in $(SIGNOFF_RUNS); do \
+	    signoff run signoff/$$run.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-$$run"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------------------
+# lane_eco.tcl
+# Kit-update ECO on the frozen lane
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/lane/setup.tcl
+source $::env(FLOW_DIR)/lane/reports.tcl
+source $::env(FLOW_DIR)/common/hold_pad.tcl
+source $::env(FLOW_DIR)/common/electrical.tcl
+source $::env(FLOW_DIR)/common/parasitics.tcl
+source $::env(ECO_DIR)/replace.tcl
+source $::env(ECO_DIR)/legalize.tcl
+source $::env(ECO_DIR)/arrivals.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(KIT_BUILD)/setRC.tcl
+set reports [stage_dir final]
+set macro_lefs [list $kit/sg13g2_sram/lef/$sram_master.lef]
+
+# Unchanged cells this close to a new or resized one may shift aside for it
+set legal_window 2.0
+
+proc report_round {label} {
+    puts [format "%s: setup %.3f ns, hold %.3f ns" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# ------------------------------------------------------------------------------
+# Banned cells
+# ------------------------------------------------------------------------------
+
+remove_fillers
+set frozen [placement_snapshot]
+replace_banned_cells [read_banned_cells $::env(BANNED_CELLS)] $reports/replaced.rpt
+legalize_changed $frozen $legal_window
+
+# ------------------------------------------------------------------------------
+# Route again from the new placement
+# ------------------------------------------------------------------------------
+
+# The replacements touch 18,000 of the lane's 37,000 nets. Rerouted
+# incrementally among the untouched wires they took detours, and setup fell
+# from -0.6 to -2.9 ns, so every signal wire is removed and the nets are
+# routed again with the frozen flow's layer settings. Clock wires stay.
+read_routed_parasitics $reports $macro_lefs
+report_round "updated kit, frozen wires"
+set removed 0
+set clocks 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clocks
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "signal wires removed: $removed nets, clock nets kept: $clocks"
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_round "updated kit, global routes"
+
+# The frozen flow repairs with 1 ns of margin at this point, because the
+# extracted wires read worse than the global routes. A margin of 1.6 ns
+# ended 0.3 ns worse after the route.
+set routed [placement_snapshot]
+global_route -start_incremental
+buffer_slow_nets 2.3 sg13g2_buf_4
+upsize_loaded_drivers
+repair_timing -setup -setup_margin 1.0 -sequence {size buffer}
+
+# No delay cell is left, so hold is padded with buffers.
+unset_case_analysis [get_ports scan_en]
+pad_hold_misses sg13g2_buf_1 0.05 1.0 8 $reports/hold_pad.rpt
+set_case_analysis 0 [get_ports scan_en]
+legalize_changed $routed $legal_window
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_route -bottom_routing_layer Metal1 \
+               -top_routing_layer Metal5 \
+               -verbose 1
+
+# ------------------------------------------------------------------------------
+# Second round on the new wires
+# ------------------------------------------------------------------------------
+
+read_routed_parasitics $reports $macro_lefs
+report_round "first ECO route"
+set routed [placement_snapshot]
+global_route -start_incremental
+
+# Each rerouted net of this round can take a detour in the crowded lane: a
+# round that also gave 26 slow drivers up to four times their size lost
+# 3.2 ns. Setup repair here sizes and buffers as the frozen flow does.
+buffer_slow_nets 2.3 sg13g2_buf_4
+upsize_loaded_drivers
+repair_timing -setup -setup_margin 0.05 -sequence {size buffer}
+unset_case_analysis [get_ports scan_en]
+pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $reports/hold_pad_second.rpt
+set_case_analysis 0 [get_ports scan_en]
+release_wires [legalize_changed $routed $legal_window]
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 \
+               -top_routing_layer Metal5 \
+               -output_drc $reports/drc.rpt \
+               -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Fill, database and extracted timing
+# ------------------------------------------------------------------------------
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+save_stage final
+write_verilog $reports/final.v
+
+read_routed_parasitics $reports $macro_lefs
+file rename -force $reports/extract.spef $reports/final.spef
+report_round "after the ECO"
+write_timing_reports $reports
+report_register_arrivals $reports/arrivals.rpt
+report_clock_skew > $reports/skew.rpt
