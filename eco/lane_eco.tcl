@@ -86,32 +86,37 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_route -bottom_routing_layer Metal1 \
                -top_routing_layer Metal5 \
-               -verbose 1
-
-# ------------------------------------------------------------------------------
-# Second round on the new wires
-# ------------------------------------------------------------------------------
-
-read_routed_parasitics $reports $macro_lefs
-report_round "first ECO route"
-set routed [placement_snapshot]
-global_route -start_incremental
-
-# Each rerouted net of this round can take a detour in the crowded lane: a
-# round that also gave 26 slow drivers up to four times their size lost
-# 3.2 ns. Setup repair here sizes and buffers as the frozen flow does.
-buffer_slow_nets 2.3 sg13g2_buf_4
-upsize_loaded_drivers
-repair_timing -setup -setup_margin 0.05 -sequence {size buffer}
-unset_case_analysis [get_ports scan_en]
-pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $reports/hold_pad_second.rpt
-set_case_analysis 0 [get_ports scan_en]
-release_wires [legalize_changed $routed $legal_window]
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 \
-               -top_routing_layer Metal5 \
                -output_drc $reports/drc.rpt \
                -verbose 1
+
+# ------------------------------------------------------------------------------
+# Rounds on the extracted wires
+# ------------------------------------------------------------------------------
+
+# Each rerouted net can detour in the crowded lane. Rounds that buffered the
+# slow nets on failing paths or gave slow drivers four times their size lost
+# 0.7 to 3.2 ns after the route, so a round sizes and buffers as the frozen
+# flow's route stage does, and pads hold. Setup gained 0.05 and 0.17 ns in
+# the first two rounds and nothing in the next two.
+for {set round 1} {$round <= 4} {incr round} {
+    read_routed_parasitics $reports $macro_lefs
+    report_round "ECO route $round"
+    if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
+    set routed [placement_snapshot]
+    global_route -start_incremental
+    buffer_slow_nets 2.3 sg13g2_buf_4
+    upsize_loaded_drivers
+    repair_timing -setup -setup_margin 0.05 -sequence {size buffer}
+    unset_case_analysis [get_ports scan_en]
+    pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $reports/hold_pad_$round.rpt
+    set_case_analysis 0 [get_ports scan_en]
+    release_wires [legalize_changed $routed $legal_window]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 \
+                   -top_routing_layer Metal5 \
+                   -output_drc $reports/drc.rpt \
+                   -verbose 1
+}
 check_antennas -report_file $reports/antenna.rpt
 
 # ------------------------------------------------------------------------------
