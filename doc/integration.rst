@@ -226,13 +226,15 @@ names a tool.
 9 Open items
 ============
 
-The block is not signed off yet. The following items are open:
+The block is not signed off. The following items are open:
 
-* The outline is a planned figure until it is recomputed from the placed
-  lane, and it joins the limits at RTL freeze. The cell counts have been
-  measured at the first synthesis.
-* The late kit update has not been applied. It is taken by an ECO on the
-  frozen databases that keeps the outline, the pins and the macro placement.
+* The kit-update ECO of the lane misses setup at the slow corner by 0.16 ns
+  on the updated kit, on long nets from the port band into the datapath
+  halves. The post-ECO block is therefore not signed off on the updated
+  kit, while the frozen lane and the post-ECO top's own paths pass.
+* In the top's sign-off runs, before and after the ECO, the testbench
+  catches 25 of 30 drawn mutants against a bar of 26. The five survivors
+  change nothing that can be seen at the block's ports.
 * The stated limits of the ECHIDNA-CE Block Specification, Section 12, stand.
   In particular a fault in a lane's key SRAM read or in the parts that both
   datapaths share is not detected, the masked S-box is not first-order

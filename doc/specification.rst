@@ -524,6 +524,49 @@ fall relative to the clocks. The slowest such clock is ``ring_clk`` at
 50 ns, which gives two cycles or 100 ns, that is ten ``clk`` cycles. Both
 resets are tested at this length, alone and together.
 
+6.3 Clock trees
+---------------
+
+Every register of a lane sits behind one of its 51 clock gates: the input,
+split, mask, control, output and key-write gates of the lane, the five
+slot-control gates, and in each datapath copy the key gate, 15 slot-share
+gates and the four S-box gates. The lane's tree is therefore a trunk from
+the ``clk`` pin to the gates, and one branch below each gate, from 12 to 389
+registers. Every register is a port register through ``rst_n``, so the
+whole spread of the branches counts as port skew.
+
+The tree builder sizes the trunk and the branches on estimated wires. The
+leaves take eight sinks at most, because of the library's fanout limit, and
+clock buffers that drive a gate take ``sg13g2_buf_4`` at least. On the
+routed wires the branch means then spread from 1.96 to 2.80 ns, with the
+S-box branches in the crowded datapath last, and port skew read 0.48 ns
+against its limit of 0.5 ns.
+
+The branches are therefore balanced on the routed and extracted wires.
+Each branch whose mean arrival is more than 50 ps before the reference gets
+``sg13g2_buf_1`` stages after its gate, up to ten, and the buffers join the
+gate's placement group. The first round aims at the latest branch. A second
+round after the next route aims at the latest mean once 90% of the
+registers are counted, so that no single late branch sets it. The few hold
+misses that the shift opens get one buffer each in front of the register
+pin. The figures of the frozen lane at the slow corner are listed below.
+
+===============================  =============  =============
+Figure                           Tree alone     Balanced
+===============================  =============  =============
+Mean register arrival            2.46 ns        2.91 ns
+Earliest and latest register     1.96, 2.87 ns  2.73, 3.09 ns
+Branch means                     1.96-2.80 ns   2.85-2.99 ns
+Standard deviation               166 ps         56 ps
+Port skew read by sign-off       0.48 ns        0.18 ns
+Balancing buffers                0              226
+===============================  =============  =============
+
+With the kit update's capacitance the largest offset from the mean rises
+from 0.19 to 0.21 ns (Section 11.3), well inside the limit. The top
+balances its own tree against the lanes' latency in their views, so the
+later lane clock is taken up by the top's tree.
+
 7 Floorplan
 ===========
 
@@ -729,7 +772,9 @@ they keep the slack of Section 10.
 ------------
 
 The RTL is frozen at commit 8df5012, the last change that a run or a
-failing test called for (review finding R14). Later RTL changes need a
+failing test called for (review finding R14). The layouts that the ECO starts from are
+those that ``make`` builds from commit 2a567e8, which froze the layout
+scripts. Later RTL changes need a
 reason from a report, a review or a failing test. The outlines below join
 the specification's limits at the freeze. They are given as the placement
 figures of sign-off report them, where the top's die is its bounding box.
@@ -805,6 +850,51 @@ The extraction rules must hold a table for every pair of metals, numbered in
 the order of the routing layers of the technology LEF. Extracted with the
 updated rules, every net of a routed level with wires on Metal1 to Metal5
 only must rise in total capacitance by 12% within 0.5%.
+
+11.3 Preview and room
+---------------------
+
+Before the freeze the frozen layouts were timed with the updated extraction
+rules on the installed kit's cells. The lane's setup at the slow corner
+fell from +0.16 to -0.50 ns, on paths from the port band into the datapath
+halves over long nets with weak drivers, and the top's from +1.23 to
++0.76 ns in the egress, not on the buses around the notch corner. Hold, port
+skew and slew moved little: the lane's largest clock offset from the mean
+rose from 0.19 to 0.21 ns. The lane holds 6,256 banned instances and the
+top 3,072, and the two-cell replacements add 5,254 cells to each lane.
+
+The replacements fit once the new cells join the placement group of the
+cell they replace, because the datapath regions keep other cells out, and
+once the cells that abut a changed cell may shift aside by a few microns.
+Free sites kept beside each banned cell in the frozen layout cost 6.6 ns of
+setup, because the global placer does not see them, and were left out.
+
+11.4 ECO
+--------
+
+The ECO of each level starts from a copy of its frozen routed database, and
+the frozen build stays as ``make`` builds it. The steps are listed below.
+
+1. Fill is removed, and every banned instance is replaced as Section 11.2
+   lists. A replaced cell keeps its name, and the inner cell of a pair takes
+   a name made from it.
+2. The new and resized cells are legalized with every other cell locked,
+   except those within 2 um of a changed cell.
+3. The lane's signal wires are all removed and routed again with the frozen
+   flow's layer settings, because the changes touch half of its nets and an
+   incremental route made detours. The top keeps its wires and reroutes only
+   the nets of changed cells.
+4. Setup is repaired by sizing and buffering, slew and load by the frozen
+   flow's targeted repairs, and hold by buffers in front of the registers
+   that miss it, since no delay cell is left.
+5. After the route, rounds repeat step 4 on the extracted wires and route
+   the changed nets again, up to four at the lane and one at the top, until
+   setup and hold meet. Fill follows, and the database, DEF, netlist and
+   GDS are written, with the lane's views at each corner.
+
+Outline, pins and macro placement stay as they are, which a project check
+compares with the frozen DEF. The ECO's figures and its open items are
+given in the README and in ``runs/``.
 
 12 Stated limits
 ================
