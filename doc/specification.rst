@@ -835,6 +835,9 @@ Output                          Content
 Liberty per corner              Slow, typical and fast corners without the
                                 banned cells, read back and read by the timer
 Banned-cell list                Cell, family, reason and replacement
+Banned-cell Liberty             The banned cells alone at each corner, in a
+                                library of their own, for netlists made
+                                before the update
 Technology LEF                  CPERSQDIST and EDGECAPACITANCE of Metal1 to
                                 Metal5 times 1.12
 Router RC settings              Layer capacitance of Metal1 to Metal5 and the

@@ -62,6 +62,13 @@ read_routed_parasitics $results $macro_lefs
 report_round "first ECO route"
 set routed [placement_snapshot]
 global_route -start_incremental
+# The scan enable's nets are constant in functional mode, so their slew is
+# read with the enable free. Under the added capacitance seven scan-enable
+# pins of the lane went over the library's 2.5 ns, and their drivers take a
+# larger size.
+unset_case_analysis [get_ports scan_en]
+upsize_slow_drivers 2.3 none 4
+set_case_analysis 0 [get_ports scan_en]
 buffer_slow_nets 2.3 sg13g2_buf_4
 upsize_loaded_drivers
 unset_case_analysis [get_ports scan_en]

@@ -93,17 +93,23 @@ detailed_route -bottom_routing_layer Metal1 \
 # Rounds on the extracted wires
 # ------------------------------------------------------------------------------
 
-# Each rerouted net can detour in the crowded lane. Rounds that buffered the
-# slow nets on failing paths or gave slow drivers four times their size lost
-# 0.7 to 3.2 ns after the route, so a round sizes and buffers as the frozen
-# flow's route stage does, and pads hold. Setup gained 0.05 and 0.17 ns in
-# the first two rounds and nothing in the next two.
+# Each rerouted net can detour in the crowded lane. Rounds that buffered
+# the slow nets on failing paths or gave slow drivers four times their size
+# lost 0.7 to 3.2 ns after the route, so a round sizes and buffers as the
+# frozen flow's route stage does, and pads hold. Setup gained 0.05 and
+# 0.17 ns in the first two rounds and nothing in the next two. The scan
+# enable's nets are constant in functional mode, so their slew is read with
+# the enable free: under the added capacitance seven scan-enable pins went
+# over the library's 2.5 ns, and their drivers take a larger size.
 for {set round 1} {$round <= 4} {incr round} {
     read_routed_parasitics $reports $macro_lefs
     report_round "ECO route $round"
     if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
     set routed [placement_snapshot]
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    upsize_slow_drivers 2.3 none 4
+    set_case_analysis 0 [get_ports scan_en]
     buffer_slow_nets 2.3 sg13g2_buf_4
     upsize_loaded_drivers
     repair_timing -setup -setup_margin 0.05 -sequence {size buffer}

@@ -34,21 +34,27 @@ report = "build/signoff/echidna_lane_eco/report.json"
 # Updated kit
 # ------------------------------------------------------------------------------
 
-# Cells without the banned ones, and Metal1 to Metal5 capacitance raised 12%
+# Cells without the banned ones, and Metal1 to Metal5 capacitance raised 12%.
+# The banned cells come in a library of their own only because the frozen
+# synthesized netlist, which equivalence and gate simulation compare with,
+# holds them. The final netlist holds none (tests/check_banned.py).
 [[corner]]
-name = "slow_1p08V_125C"
-lib  = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx  = "build/kit/rcx/IHP_rcx_patterns.rules"
+name      = "slow_1p08V_125C"
+lib       = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = "build/kit/lib/sg13g2_banned_slow_1p08V_125C.lib"
+rcx       = "build/kit/rcx/IHP_rcx_patterns.rules"
 
 [[corner]]
-name = "typ_1p20V_25C"
-lib  = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-rcx  = "build/kit/rcx/IHP_rcx_patterns.rules"
+name      = "typ_1p20V_25C"
+lib       = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = "build/kit/lib/sg13g2_banned_typ_1p20V_25C.lib"
+rcx       = "build/kit/rcx/IHP_rcx_patterns.rules"
 
 [[corner]]
-name = "fast_1p32V_m40C"
-lib  = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx  = "build/kit/rcx/IHP_rcx_patterns.rules"
+name      = "fast_1p32V_m40C"
+lib       = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = "build/kit/lib/sg13g2_banned_fast_1p32V_m40C.lib"
+rcx       = "build/kit/rcx/IHP_rcx_patterns.rules"
 
 # ------------------------------------------------------------------------------
 # Frozen database

@@ -84,9 +84,10 @@ proc upsize_path_buffers {rounds} {
     }
 }
 
-# Drivers of nets over the given slew, on paths under the given setup slack,
-# take the next sizes of their cells up to the given factor. Sizing keeps
-# the netlist and the wires, where a new buffer needs a place and new wires.
+# Drivers of nets over the given slew, on paths under the given setup slack
+# (or on any path, with "none"), take the next sizes of their cells up to the
+# given factor. Sizing keeps the netlist and the wires, where a new buffer
+# needs a place and new wires.
 proc upsize_slow_drivers {limit slack_limit factor} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -100,8 +101,10 @@ proc upsize_slow_drivers {limit slack_limit factor} {
     }
     set upsized 0
     dict for {name pin} $drivers {
-        set slack [get_property [get_pins $pin] slack_max]
-        if {![string is double -strict $slack] || $slack >= $slack_limit} continue
+        if {$slack_limit ne "none"} {
+            set slack [get_property [get_pins $pin] slack_max]
+            if {![string is double -strict $slack] || $slack >= $slack_limit} continue
+        }
         set inst [$block findInst $name]
         if {![regexp {^(sg13g2_.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
         set best NULL

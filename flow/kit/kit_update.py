@@ -621,6 +621,25 @@ def strip_cells(text, library, names):
     return "".join(pieces)
 
 
+# The banned cells alone, in a library of their own name, so that netlists
+# made before the update (the frozen synthesis that the ECO is compared
+# with) can still be read beside the updated Liberty.
+def banned_only(text, library, names):
+    groups = [group for group in library.find("cell")]
+    first = text.rfind("\n", 0, min(group.start for group in groups)) + 1
+    header, count = re.subn(r'library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)',
+                            lambda match: f'library ("{match.group(1)}_banned")', text[:first], count=1)
+    if count != 1:
+        raise KitError("no library statement ahead of the first cell")
+    body = []
+    for group in groups:
+        if group.name in names:
+            start = text.rfind("\n", 0, group.start) + 1
+            end = text.find("\n", group.end)
+            body.append(text[start:len(text) if end < 0 else end + 1])
+    return header + "".join(body) + "}\n"
+
+
 def write_liberties(sources, banned_names, out):
     counts = {}
     for corner, (text, library, cells) in sources.items():
@@ -631,6 +650,12 @@ def write_liberties(sources, banned_names, out):
         path = out / "lib" / f"sg13g2_stdcell_{corner}.lib"
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(updated)
+
+        banned_path = out / "lib" / f"sg13g2_banned_{corner}.lib"
+        banned_path.write_text(banned_only(text, library, banned_names))
+        banned_read = read_cells(parse_liberty(banned_path.read_text(), str(banned_path)))
+        if sorted(banned_read) != sorted(banned_names):
+            raise KitError(f"{banned_path}: holds {' '.join(sorted(banned_read))}")
 
         readback = parse_liberty(path.read_text(), str(path))
         kept = read_cells(readback)
