@@ -160,17 +160,7 @@ ce-eco-flat: $(CE_ECO)/flat/passed
 $(CE_ECO)/flat/passed: $(CE_ECO)/final/final.odb $(LANE_ECO)/final/final.odb flow/ce/flat_timing.tcl
 	rm -f $@
 	mkdir -p $(@D)
-	$(foreach run,$(CE_FLAT_RUNS), \
-		CE_MODE=$(word 1,$(subst :, ,$(run))) CE_CORNER=$(word 2,$(subst :, ,$(run))) CE_RESULTS=$(CURDIR)/$(@D) \
-		CE_COMMON=$(CURDIR)/flow/common CELL_LIB_DIR=$(abspath $(KIT_LIBS)) \
-		CE_SDC=$(CURDIR)/constraints/echidna_ce.$(word 1,$(subst :, ,$(run))).sdc \
-		CE_NETLIST=$(CURDIR)/$(CE_ECO)/final/final.v CE_SPEF=$(CURDIR)/$(CE_ECO)/final/final.spef \
-		CE_LANE_NETLIST=$(CURDIR)/$(LANE_ECO)/final/final.v CE_LANE_SPEF=$(CURDIR)/$(LANE_ECO)/final/final.spef \
-		$(call run_pnr,flow/ce/flat_timing.tcl,$(@D)/flat_$(subst :,_,$(run)).log) &&) true
-	grep -h '^flat timing:' $(foreach run,$(CE_FLAT_RUNS),$(@D)/flat_$(subst :,_,$(run)).log) > $(@D)/summary.rpt
-	cat $(@D)/summary.rpt
-	test $$(wc -l < $(@D)/summary.rpt) -eq 4
-	! grep -E '(setup|hold) -[0-9]' $(@D)/summary.rpt
+	$(call flat_timing,$(@D),$(CE_ECO)/final,$(LANE_ECO)/final,CELL_LIB_DIR=$(abspath $(KIT_LIBS)))
 	touch $@
 
 # ------------------------------------------------------------------------------

@@ -213,19 +213,25 @@ $(CE_BUILD)/flat/inputs.sha: $(CE_BUILD)/final/final.odb FORCE
 	@$(STAMP) $@ $(CE_BUILD)/final/final.v $(CE_BUILD)/final/final.spef $(CE_LANE_FINAL)/final.v \
 		$(CE_LANE_FINAL)/final.spef $(CE_FUNC_SDC) $(CE_SHIFT_SDC) flow/ce/flat_timing.tcl flow/common/parasitics.tcl
 
+# flat_timing DIR TOP_FINAL LANE_FINAL ENV: the four runs into DIR, from the
+# final folders of a top and a lane, then a summary that fails on any miss
+define flat_timing
+	$(foreach run,$(CE_FLAT_RUNS), \
+		CE_MODE=$(word 1,$(subst :, ,$(run))) CE_CORNER=$(word 2,$(subst :, ,$(run))) CE_RESULTS=$(CURDIR)/$(1) \
+		CE_COMMON=$(CURDIR)/flow/common $(4) \
+		CE_SDC=$(CURDIR)/constraints/echidna_ce.$(word 1,$(subst :, ,$(run))).sdc \
+		CE_NETLIST=$(CURDIR)/$(2)/final.v CE_SPEF=$(CURDIR)/$(2)/final.spef \
+		CE_LANE_NETLIST=$(CURDIR)/$(3)/final.v CE_LANE_SPEF=$(CURDIR)/$(3)/final.spef \
+		$(call run_pnr,flow/ce/flat_timing.tcl,$(1)/flat_$(subst :,_,$(run)).log) &&) true
+	grep -h '^flat timing:' $(foreach run,$(CE_FLAT_RUNS),$(1)/flat_$(subst :,_,$(run)).log) > $(1)/summary.rpt
+	cat $(1)/summary.rpt
+	test $$$$(wc -l < $(1)/summary.rpt) -eq 4
+	! grep -E '(setup|hold) -[0-9]' $(1)/summary.rpt
+endef
+
 $(CE_BUILD)/flat/passed: $(CE_BUILD)/flat/inputs.sha
 	rm -f $@ $(@D)/summary.rpt
-	$(foreach run,$(CE_FLAT_RUNS), \
-		CE_MODE=$(word 1,$(subst :, ,$(run))) CE_CORNER=$(word 2,$(subst :, ,$(run))) CE_RESULTS=$(CURDIR)/$(@D) \
-		CE_COMMON=$(CURDIR)/flow/common \
-		CE_SDC=$(CURDIR)/constraints/echidna_ce.$(word 1,$(subst :, ,$(run))).sdc \
-		CE_NETLIST=$(CURDIR)/$(CE_BUILD)/final/final.v CE_SPEF=$(CURDIR)/$(CE_BUILD)/final/final.spef \
-		CE_LANE_NETLIST=$(CURDIR)/$(CE_LANE_FINAL)/final.v CE_LANE_SPEF=$(CURDIR)/$(CE_LANE_FINAL)/final.spef \
-		$(call run_pnr,flow/ce/flat_timing.tcl,$(@D)/flat_$(subst :,_,$(run)).log) &&) true
-	grep -h '^flat timing:' $(foreach run,$(CE_FLAT_RUNS),$(@D)/flat_$(subst :,_,$(run)).log) > $(@D)/summary.rpt
-	cat $(@D)/summary.rpt
-	test $$(wc -l < $(@D)/summary.rpt) -eq 4
-	! grep -E '(setup|hold) -[0-9]' $(@D)/summary.rpt
+	$(call flat_timing,$(@D),$(CE_BUILD)/final,$(CE_LANE_FINAL),)
 	touch $@
 
 # ------------------------------------------------------------------------------
