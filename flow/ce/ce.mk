@@ -225,7 +225,7 @@ define flat_timing
 		$(call run_pnr,flow/ce/flat_timing.tcl,$(1)/flat_$(subst :,_,$(run)).log) &&) true
 	grep -h '^flat timing:' $(foreach run,$(CE_FLAT_RUNS),$(1)/flat_$(subst :,_,$(run)).log) > $(1)/summary.rpt
 	cat $(1)/summary.rpt
-	test $$$$(wc -l < $(1)/summary.rpt) -eq 4
+	test $$(wc -l < $(1)/summary.rpt) -eq 4
 	! grep -E '(setup|hold) -[0-9]' $(1)/summary.rpt
 endef
 
