@@ -228,7 +228,7 @@ names a tool.
 
 The block is not signed off. The following items are open:
 
-* The kit-update ECO of the lane misses setup at the slow corner by 0.16 ns
+* The kit-update ECO of the lane misses setup at the slow corner by 0.335 ns
   on the updated kit, on long nets from the port band into the datapath
   halves. The post-ECO block is therefore not signed off on the updated
   kit, while the frozen lane and the post-ECO top's own paths pass.

@@ -160,6 +160,56 @@ before any hold repair.
      - 0
      - 713,050
      - ``lane_r10_extraction.rst``
+   * - lane-r14
+     - second
+     - clocks and slack of sign-off
+     - +0.211
+     - 0.000
+     - -0.0001
+     - not kept
+     - not run
+     - not kept
+     - ``lane_r14_clock_tree.rst``
+   * - lane-r15
+     - second
+     - GDS, flow's timing
+     - -6.632
+     - -1444.3
+     - +0.022
+     - not kept
+     - not run
+     - not kept
+     - ``eco_r01_kit_update.rst``
+   * - lane-r17
+     - second
+     - GDS, sign-off PASS
+     - +0.165
+     - 0.000
+     - +0.030
+     - not kept
+     - 0
+     - 715,242
+     - ``lane_r14_clock_tree.rst``
+   * - lane-r18
+     - second
+     - GDS, clean ``make signoff``, PASS
+     - +0.165
+     - 0.000
+     - +0.030
+     - not kept
+     - 0
+     - 715,242
+     - ``lane_r14_clock_tree.rst``
+   * - lane-eco
+     - second, updated kit
+     - ECO, clean ``make signoff``
+     - -0.335
+     - -19.79
+     - +0.050
+     - not kept
+     - 0
+     - 777,372
+     - ``eco_r01_kit_update.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
@@ -167,6 +217,11 @@ worst corner. Overflow is the global router's count of tracks over the
 adjusted capacity, DRC is the count of markers of the kit's DRC deck, and
 area is sign-off's cell area without fill and SRAMs. A picture of the
 routed lane is in ``pictures/lane_routed.png``.
+
+Runs lane-r14 and lane-r15 were trials, and lane-r15's figures are the
+flow's on the sign-off extraction. lane-r18 is lane-r17 rebuilt from later
+commits, with the same DEF. lane-eco is the kit-update ECO of lane-r18,
+signed off with the updated kit.
 
 The synthesis counts of both RTL revisions are in ``lane_synthesis.rst``,
 and the checks of the gate that were made to fail are in
@@ -353,6 +408,41 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 535,570
      - ``ce_r07_frozen.rst``
+   * - ce-r13
+     - frozen
+     - GDS, flow's timing
+     - +1.159
+     - 0.000
+     - +0.054
+     - not kept
+     - not run
+     - not kept
+     - ``eco_r01_kit_update.rst``
+   * - ce-r14
+     - frozen
+     - GDS, clean ``make signoff``
+     - +1.091
+     - 0.000
+     - +0.060
+     - not kept
+     - 0
+     - 527,041
+     - ``eco_r01_kit_update.rst``
+   * - ce-eco
+     - frozen, updated kit
+     - ECO, clean ``make signoff``
+     - +0.866
+     - 0.000
+     - +0.0005
+     - not kept
+     - 0
+     - 552,742
+     - ``eco_r01_kit_update.rst``
+
+ce-r13 is the top on the views of the trial lane-r14, on which the first
+preview of the kit update was read, with the flow's figures. ce-r14 is the
+frozen top on lane-r18, and ce-eco its kit-update ECO on the post-ECO lane,
+signed off with the updated kit.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``.
