@@ -445,7 +445,8 @@ frozen top on lane-r18, and ce-eco its kit-update ECO on the post-ECO lane,
 signed off with the updated kit.
 
 The early sign-off of the top's constraints is recorded in
-``ce_r03_early.rst``.
+``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
+before and after the ECO, are recorded in ``release_1_0.rst``.
 
 From ce-r04 on, the top has a clock tree and is routed. WNS and TNS are then
 sign-off's setup slack at the slow corner on extracted wires at maximum RC,
