@@ -150,8 +150,8 @@ flow's timing.
 ==================
 
 The figures below come from the whole sign-off runs of the ``make signoff``
-run on commit 9356d86, with the installed kit before the ECO and the
-updated kit after it. The counts of changed cells and nets are those of
+run from a fresh checkout of commit 43aecf2, with the installed kit before
+the ECO and the updated kit after it. The counts of changed cells and nets are those of
 sign-off's frozen check against the frozen DEF.
 
 ==============================  ============  ============  ============  ============

@@ -10,9 +10,9 @@ Release runs (release 1.0)
 1 Runs
 ======
 
-After the ``make signoff`` run of commit 9356d86, the sign-off command was
-run once with ``--release`` on each configuration, in the same checkout and
-on the same layouts. A release allows no open item, so every pending row
+After the ``make signoff`` run from a fresh checkout of commit 43aecf2, the
+sign-off command was run once with ``--release`` on each configuration, in
+the same checkout and on the same layouts. A release allows no open item, so every pending row
 fails there. The results are listed below.
 
 ============================  ========  ======================================================
