@@ -892,8 +892,22 @@ the frozen build stays as ``make`` builds it. The steps are listed below.
    that miss it, since no delay cell is left.
 5. After the route, rounds repeat step 4 on the extracted wires and route
    the changed nets again, up to four at the lane and one at the top, until
-   setup and hold meet. Fill follows, and the database, DEF, netlist and
-   GDS are written, with the lane's views at each corner.
+   setup and hold meet.
+6. At the lane, up to two passes of path repair follow on the extracted
+   wires. A clock-gate branch whose registers miss setup as capture is
+   clocked later by buffers after its gate, cells on the failing paths are
+   sized where a free gap of the new width lies within 16 um (in the cell's
+   own datapath region, or outside both regions for the cells between
+   them), a register or clock gate that still misses gets buffers in front
+   of its own clock pin, and the scan inputs that the shifts bring under
+   the hold margin are padded. Each change is judged by the timer on the
+   extracted wires before it is kept. A shift stays 0.1 ns inside the port
+   skew limit of 0.5 ns and keeps at least 50 ps of hold slack at a
+   branch's functional and reset inputs (20 ps at a single register), over
+   the 50 ps hold uncertainty of the constraints. Only the nets of the
+   changed and moved cells are routed again.
+7. Fill follows, and the database, DEF, netlist and GDS are written, with
+   the lane's views at each corner.
 
 Outline, pins and macro placement stay as they are, which a project check
 compares with the frozen DEF. The ECO's figures and its open items are

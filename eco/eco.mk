@@ -68,7 +68,8 @@ LANE_ECO       := $(ECO_BUILD)/echidna_lane
 LANE_ECO_ENV    = FLOW_DIR=$(CURDIR)/flow LANE_BUILD=$(CURDIR)/$(LANE_ECO) ECO_DIR=$(CURDIR)/eco \
                   CELL_LIB_DIR=$(abspath $(KIT_LIBS)) EXTRACT_RULES=$(abspath $(KIT_RULES)) \
                   KIT_BUILD=$(abspath $(KIT_BUILD)) BANNED_CELLS=$(abspath $(KIT_BUILD))/banned_cells.txt
-ECO_SCRIPTS    := eco/replace.tcl eco/legalize.tcl eco/arrivals.tcl flow/common/electrical.tcl flow/common/hold_pad.tcl flow/common/parasitics.tcl \
+ECO_SCRIPTS    := eco/replace.tcl eco/legalize.tcl eco/arrivals.tcl eco/path_repair.tcl flow/lane/balance.tcl \
+                  flow/common/electrical.tcl flow/common/hold_pad.tcl flow/common/parasitics.tcl \
                   flow/common/extract.tcl eco/eco.mk
 
 .PHONY: lane-eco lane-eco-views

@@ -11,6 +11,8 @@ source $::env(FLOW_DIR)/common/parasitics.tcl
 source $::env(ECO_DIR)/replace.tcl
 source $::env(ECO_DIR)/legalize.tcl
 source $::env(ECO_DIR)/arrivals.tcl
+source $::env(ECO_DIR)/path_repair.tcl
+source $::env(FLOW_DIR)/lane/balance.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -117,6 +119,47 @@ for {set round 1} {$round <= 4} {incr round} {
     pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $reports/hold_pad_$round.rpt
     set_case_analysis 0 [get_ports scan_en]
     release_wires [legalize_changed $routed $legal_window]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 \
+                   -top_routing_layer Metal5 \
+                   -output_drc $reports/drc.rpt \
+                   -verbose 1
+}
+
+# ------------------------------------------------------------------------------
+# Skew and sizing on the extracted wires
+# ------------------------------------------------------------------------------
+
+# After the rounds the misses are the output register's zeroing paths, the
+# alarm register and the S-box inputs of the second datapath half, whose
+# capture registers are clocked 0.2 to 0.3 ns ahead of the lane's mean.
+# Their branches are clocked later where hold and port skew leave room, the
+# slow stages that remain (weak buffers and inverters on long wires) are
+# sized, single registers and clock gates that still miss are clocked
+# later on their own, and the scan inputs that the shifts bring under the
+# hold margin are padded. Each change is judged on the extracted wires.
+# A shift stays 0.1 ns inside sign-off's port skew of 0.5 ns from the mean
+# arrival. Branches keep 50 ps of hold slack over the constraints' 50 ps
+# hold uncertainty, and single registers 20 ps, which is what lets the
+# alarm register take one buffer. The cells on these paths sit in full
+# rows between the datapath halves, so a larger size is tried only with
+# 16 um of the row's free width in reach, and the legalizer may shift the
+# neighbours that far. Only the nets of changed and shifted cells are
+# routed again.
+set repair_reach 16.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    read_routed_parasitics $reports $macro_lefs
+    report_round "path repair $pass"
+    if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
+    set routed [placement_snapshot]
+    global_route -start_incremental
+    skew_failing_branches 0.1 0.05 0.4 sg13g2_buf_1 $reports/skew_$pass.rpt
+    size_failing_paths 0.1 0.03 $repair_reach 300 $reports/sizing_$pass.rpt
+    skew_failing_clock_pins 0.1 0.02 0.4 sg13g2_buf_1 300 $reports/skew_pins_$pass.rpt
+    unset_case_analysis [get_ports scan_en]
+    pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $reports/hold_pad_skew_$pass.rpt
+    set_case_analysis 0 [get_ports scan_en]
+    release_wires [legalize_changed $routed $repair_reach 1]
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 \
                    -top_routing_layer Metal5 \

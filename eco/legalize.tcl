@@ -28,6 +28,15 @@ proc changed_instances {snapshot} {
     return $changed
 }
 
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 # While the legalizer runs, every cell that the snapshot holds unchanged is
 # locked, except those within a few microns of a new or resized cell, which
 # may shift aside, and each gets its own status back afterwards. The kit
@@ -36,7 +45,9 @@ proc changed_instances {snapshot} {
 # rows and global routing overflowed, while letting the abutting cells move
 # kept every move under 31 um. New cells must have joined their
 # neighbours' placement groups first, or the datapath regions push them out.
-proc legalize_changed {snapshot window_um} {
+# Late passes may also hold the clock tree's cells: a leaf buffer shifted
+# 4 um aside took its rerouted leaf over the clock slew limit.
+proc legalize_changed {snapshot window_um {hold_clock_cells 0}} {
     set block [ord::get_db_block]
     set window [ord::microns_to_dbu $window_um]
     set near {}
@@ -51,6 +62,11 @@ proc legalize_changed {snapshot window_um} {
         if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
         set status [$inst getPlacementStatus]
         if {$status in {LOCKED FIRM COVER}} continue
+        if {$hold_clock_cells && [drives_clock $inst]} {
+            lappend locked [list $inst $status]
+            $inst setPlacementStatus LOCKED
+            continue
+        }
         lassign [$inst getLocation] x y
         set column [expr {$x / $window}]
         set row [expr {$y / $window}]
