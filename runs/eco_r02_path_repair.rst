@@ -1,0 +1,114 @@
+..  ----------------------------------------------------------------------------
+..  eco_r02_path_repair.rst
+..  Path repair that closes the lane's kit-update ECO
+..  ----------------------------------------------------------------------------
+
+====================================
+Lane ECO path repair (eco-r02)
+====================================
+
+1 Starting point
+================
+
+After the four repair rounds of the kit-update ECO (run L of eco-r01), the
+lane missed setup by 0.335 ns at sign-off, on 131 endpoints, with +0.050 ns
+of hold. The worst paths of that run's sign-off report are listed below.
+
+=============================================  ================================================  =======
+Start                                          End                                               Slack
+=============================================  ================================================  =======
+``block_share0[44]``                           ``u_datapath1.g_sbox[1].u_sbox.stage1_d[7]``      -0.335
+``turn_slot[3]``                               ``out_data[28]``                                  -0.308
+``turn_slot[3]``                               ``out_data[85]``                                  -0.296
+=============================================  ================================================  =======
+
+The first path spends 3.4 ns in two ``sg13g2_buf_1`` repeaters and an
+``sg13g2_inv_1`` that drive 0.21, 0.17 and 0.09 pF, a 533 um run from the
+port band into the duplicate half. The second runs from ``turn_slot``
+through the comparison of the two halves (``sg13g2_xnor2_1`` driving
+0.07 to 0.15 pF, no larger size) and the zeroing tree to ``out_data``. The
+capture registers of both are clocked early: the S-box stage registers of
+the second half at 2.64 ns and ``out_data`` at 2.65 ns, against a mean of
+2.91 ns. Their launch paths and hold have room: ``out_data`` launches only
+to its ports (+1.31 ns) and its functional inputs meet hold by 0.39 ns.
+
+2 Method
+========
+
+The timer keeps the extracted wires annotated while a cell is resized, so
+each change can be judged on the routed lane before it is kept. The new
+stage ``eco/path_repair.tcl`` runs after the rounds, in up to two passes,
+each followed by an incremental route of the nets of changed and moved
+cells:
+
+1. A clock-gate branch whose registers miss as capture gets buffers after
+   its gate, within the setup of the paths that its registers launch, the
+   hold of their functional and reset inputs (50 ps over the constraints'
+   uncertainty) and 0.4 ns of offset from the mean arrival.
+2. Cells on the worst remaining path are tried at each larger size. The
+   size that gains its endpoint most is kept if the worst slack gets no
+   worse and hold holds, and the cell is moved into a free gap of its new
+   width within 16 um.
+3. A register or clock gate that still misses gets buffers in front of its
+   own clock pin, within the same limits (20 ps of hold margin).
+4. The scan inputs that the shifts bring under 50 ps of hold are padded.
+
+On the lane of the clean ``make signoff`` run, this predicted +0.061 ns
+of setup and +0.051 ns of hold before any route.
+
+3 Runs
+======
+
+Each run below is ``make lane-eco`` on the same frozen lane, with the same
+rounds, followed by the path repair as listed. Setup and hold are the
+flow's extracted figures after the ECO, and the sign-off figures where a
+``--only slack,electrical,clocks`` run was made.
+
+===  ===========================================================  =========  ========  ==================
+Run  Path repair                                                  Setup      Hold      Sign-off
+===  ===========================================================  =========  ========  ==================
+N    branch skew and sizing, no test of room                      -1.695     -0.007    not run
+O    N, sizing where the row has the free width within 16 um      -0.013     +0.010    not run
+P    O within the cell's region or channel, and register skew     -0.094     +0.012    not run
+Q    P, sizing only into a free gap of the new width              +0.058     -0.001    +0.058, hold -0.001,
+                                                                                       clock slew 151.8 ps
+R    Q with the clock tree's cells held in the legalization       +0.087     +0.008    +0.087, hold +0.044
+===  ===========================================================  =========  ========  ==================
+
+N moved an inverter sized in the full rows between the datapath halves by
+723 um, and the routed lane lost 1.3 ns to it. The legalizer places a cell
+into a gap of its own width and never gathers scattered free sites, and
+cells outside the datapath regions may not enter them, so counting free
+width in the row (O, P) still let it move cells by 129 to 656 um. Q finds
+the gap itself and moves the sized cell there, and its first pass ended at
++0.084 ns. Its legalization had shifted a leaf buffer of the clock tree by
+4 um, whose rerouted leaf went to 151.8 ps of slew at the typical corner
+(the limit is 150) and moved hold on nearby scan paths below zero. R holds
+the clock tree's cells in place, needed only one pass, and is the ECO that
+``make lane-eco`` runs.
+
+The sign-off figures of R (``signoff run --only slack,electrical,clocks``
+on the post-ECO lane of the clean checkout) are listed below.
+
+==========================  ==========================================
+Figure                      R
+==========================  ==========================================
+Setup, slow (ns)            +0.087
+Hold, fast (ns)             +0.044
+Port skew, slow (ns)        0.426 (``out_data[40]``, limit 0.5)
+Clock-pin slew, typical     139.6 ps (limit 150)
+Electrical                  19 of 19 items pass
+==========================  ==========================================
+
+R added 7 buffers after clock gates, 59 in front of single clock pins
+and 9 hold buffers on scan inputs, and resized 19 cells.
+
+4 Not run or not met
+====================
+
+* Port skew now has 74 ps of margin, since ``out_data`` is clocked 0.43 ns
+  after the mean to take the zeroing path's miss. The top reads the later
+  ``out_data`` through the post-ECO lane views.
+* The passes judge hold with the scan enable free at both corners in one
+  session; sign-off reads each corner alone and found 36 ps more hold than
+  the flow on R.
