@@ -45,8 +45,11 @@ global_route -start_incremental
 buffer_slow_nets 2.3 sg13g2_buf_4
 upsize_loaded_drivers
 repair_timing -setup -setup_margin 0.05 -sequence {size buffer}
+# Hold is padded to the frozen flow's margin. With both corners in one
+# session the flow read +0.050 ns on the host-stream inputs where sign-off,
+# one corner a session, read -0.013 ns.
 unset_case_analysis [get_ports scan_en]
-pad_hold_misses sg13g2_buf_1 0.05 1.0 8 $results/hold_pad.rpt
+pad_hold_misses sg13g2_buf_1 $plan_hold_margin 1.0 8 $results/hold_pad.rpt
 set_case_analysis 0 [get_ports scan_en]
 release_wires [legalize_changed $frozen $legal_window]
 global_route -end_incremental
@@ -72,7 +75,7 @@ set_case_analysis 0 [get_ports scan_en]
 buffer_slow_nets 2.3 sg13g2_buf_4
 upsize_loaded_drivers
 unset_case_analysis [get_ports scan_en]
-pad_hold_misses sg13g2_buf_1 0.05 1.0 3 $results/hold_pad_second.rpt
+pad_hold_misses sg13g2_buf_1 $plan_hold_margin 1.0 3 $results/hold_pad_second.rpt
 set_case_analysis 0 [get_ports scan_en]
 release_wires [legalize_changed $routed $legal_window]
 global_route -end_incremental

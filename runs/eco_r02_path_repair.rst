@@ -103,7 +103,19 @@ Electrical                  19 of 19 items pass
 R added 7 buffers after clock gates, 59 in front of single clock pins
 and 9 hold buffers on scan inputs, and resized 19 cells.
 
-4 Not run or not met
+4 Hold at the top
+=================
+
+The top's ECO on the new lane views read +0.050 ns of hold in the flow's
+timing, and sign-off read -0.013 ns on 34 host-stream inputs
+(``s_axis_tdata[39]`` to ``u_dispatch.u_ingress.dun_low[31]``), which the
+earlier ECO had met by 0.5 ps. The flow times both corners in one session
+and sign-off one corner a session, and the input budgets count from the
+mean clock arrival of each. The top's ECO now pads hold to the frozen top's
+own hold margin of 0.15 ns, with 971 buffers in place of 205, and sign-off
+then read +0.098 ns of hold and +0.851 ns of setup on the top.
+
+5 Not run or not met
 ====================
 
 * Port skew now has 74 ps of margin, since ``out_data`` is clocked 0.43 ns
