@@ -57,7 +57,7 @@ proc row_index {} {
 # region, outside every region. The legalizer places a cell into a gap of
 # its own width and never gathers the free sites of a row into one, so a
 # cell sized where only scattered sites were free was moved 129 um, and
-# one in the full channel between the datapath halves 929 um. Returns the
+# one in the full channel between the datapath halves 723 um. Returns the
 # place as x, y and orientation, or nothing.
 proc free_gap {index inst width reach} {
     set box [$inst getBBox]
