@@ -209,6 +209,12 @@ time the lanes through the lane's views of the same corner. The model leaves
 out the exceptions that name an end point (the crossings between ``clk`` and
 ``ring_clk``), so it can be tighter than the block.
 
+After the ECO the lane's output registers are clocked up to 0.43 ns after
+the lane's mean clock arrival (the sign-off limit is 0.5 ns), so that the
+zeroing paths meet setup on the updated kit. The post-ECO lane views carry
+the later clock-to-output of ``out_data``, and the post-ECO top is timed
+with them.
+
 The SPEF files are the flow's extraction, with the capacitance scaled by
 1.12 at slow and 0.88 at fast, as sign-off times them. The typical file is
 the extraction unscaled.
@@ -228,10 +234,6 @@ names a tool.
 
 The block is not signed off. The following items are open:
 
-* The kit-update ECO of the lane misses setup at the slow corner by 0.335 ns
-  on the updated kit, on long nets from the port band into the datapath
-  halves. The post-ECO block is therefore not signed off on the updated
-  kit, while the frozen lane and the post-ECO top's own paths pass.
 * In the top's sign-off runs, before and after the ECO, the testbench
   catches 25 of 30 drawn mutants against a bar of 26. The five survivors
   change nothing that can be seen at the block's ports.

@@ -889,7 +889,10 @@ the frozen build stays as ``make`` builds it. The steps are listed below.
    the nets of changed cells.
 4. Setup is repaired by sizing and buffering, slew and load by the frozen
    flow's targeted repairs, and hold by buffers in front of the registers
-   that miss it, since no delay cell is left.
+   that miss it, since no delay cell is left. The lane pads to 50 ps of
+   hold slack and the top to its frozen flow's 0.15 ns, because the
+   flow's timing of both corners in one session reads more hold on the
+   top's host-stream inputs than sign-off does one corner at a time.
 5. After the route, rounds repeat step 4 on the extracted wires and route
    the changed nets again, up to four at the lane and one at the top, until
    setup and hold meet.

@@ -210,6 +210,16 @@ before any hold repair.
      - 0
      - 777,372
      - ``eco_r01_kit_update.rst``
+   * - lane-eco-r02
+     - second, updated kit
+     - ECO with path repair, clean ``make signoff``
+     - +0.087
+     - 0.000
+     - +0.044
+     - not kept
+     - 0
+     - 778,100
+     - ``eco_r02_path_repair.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
@@ -221,7 +231,8 @@ routed lane is in ``pictures/lane_routed.png``.
 Runs lane-r14 and lane-r15 were trials, and lane-r15's figures are the
 flow's on the sign-off extraction. lane-r18 is lane-r17 rebuilt from later
 commits, with the same DEF. lane-eco is the kit-update ECO of lane-r18,
-signed off with the updated kit.
+signed off with the updated kit, and lane-eco-r02 the same ECO followed by
+the path repair on the extracted wires.
 
 The synthesis counts of both RTL revisions are in ``lane_synthesis.rst``,
 and the checks of the gate that were made to fail are in
@@ -438,15 +449,27 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 552,742
      - ``eco_r01_kit_update.rst``
+   * - ce-eco-r02
+     - frozen, updated kit
+     - ECO on lane-eco-r02, clean ``make signoff``
+     - +0.851
+     - 0.000
+     - +0.098
+     - not kept
+     - 0
+     - 558,331
+     - ``eco_r02_path_repair.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first
 preview of the kit update was read, with the flow's figures. ce-r14 is the
 frozen top on lane-r18, and ce-eco its kit-update ECO on the post-ECO lane,
-signed off with the updated kit.
+signed off with the updated kit. ce-eco-r02 is the top's ECO on the views of
+lane-eco-r02, with hold padded to the frozen top's margin.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
-before and after the ECO, are recorded in ``release_1_0.rst``.
+before and after the ECO, are recorded in ``release_1_0.rst``, and those of
+the post-ECO levels of release 1.1 in ``release_1_1.rst``.
 
 From ce-r04 on, the top has a clock tree and is routed. WNS and TNS are then
 sign-off's setup slack at the slow corner on extracted wires at maximum RC,

@@ -183,7 +183,8 @@ slow corner in functional mode, inside a lane, and +0.051 ns of hold.
 
 * The lane's ECO misses setup by 0.335 ns at sign-off, so the post-ECO
   lane, the top's levels check and the flat timing of the post-ECO levels
-  fail with it. The items stand in ``signoff/pending``.
+  fail with it. The path repair of eco-r02 (``eco_r02_path_repair.rst``)
+  later closed these items.
 * The frozen layouts keep no free sites for the replacements (Section 3);
   the ECO makes room by letting neighbouring cells shift.
 * The top's hold after the ECO meets with 0.5 ps to spare.

@@ -115,7 +115,41 @@ mean clock arrival of each. The top's ECO now pads hold to the frozen top's
 own hold margin of 0.15 ns, with 971 buffers in place of 205, and sign-off
 then read +0.098 ns of hold and +0.851 ns of setup on the top.
 
-5 Not run or not met
+5 Before and after
+==================
+
+The figures below come from the whole sign-off runs of the ``make signoff``
+run from a fresh checkout of commit 0378182 (release 1.1), against those of
+the run from commit 43aecf2 (release 1.0, eco-r01). The counts of changed
+cells and nets are those of sign-off's frozen check against the frozen DEF.
+
+==============================  ============  ============  ============  ============
+Figure                          Lane, 1.0     Lane, 1.1     Top, 1.0      Top, 1.1
+==============================  ============  ============  ============  ============
+Verdict                         OPEN (slack)  PASS          OPEN          OPEN
+                                              (30 checks)   (slack,       (mutants)
+                                                            levels,
+                                                            mutants)
+Setup, slow (ns)                -0.335        +0.087        +0.866        +0.851
+Failing setup endpoints         131           0             0             0
+Hold, worst corner (ns)         +0.050        +0.044        +0.0005       +0.098
+Port skew, slow (ns)            0.188         0.426         0.174         0.174
+Clock-pin slew, typical (ps)    131.7         139.6         66.2          66.1
+Cell area (um2)                 777,372       778,100       552,742       558,331
+Power, typical (mW)             66.3          66.3          287.2         287.3
+Static IR drop                  0.11%         0.11%         0.51%         0.51%
+Cells added                     5,704         5,779         2,665         3,431
+Cells resized or replaced       6,268         6,286         3,072         3,072
+Cells moved                     3,090         3,417         852           852
+Nets rerouted                   37,945        38,055        12,030        13,069
+DRC, LVS, antennas              clean         clean         clean         clean
+==============================  ============  ============  ============  ============
+
+Flat timing of the post-ECO levels at the updated kit now reads +0.076 ns
+of setup at the slow corner in functional mode and +0.044 ns of hold at the
+fast corner, and every project step of the run passed.
+
+6 Not run or not met
 ====================
 
 * Port skew now has 74 ps of margin, since ``out_data`` is clocked 0.43 ns

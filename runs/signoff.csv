@@ -17,20 +17,20 @@ echidna_ce,timed_endpoints,33492
 echidna_ce,wire_length_um,3.63839e+06
 echidna_ce_eco,bench_bits_per_kcycle,16000
 echidna_ce_eco,bench_sboxes,4
-echidna_ce_eco,cell_area_um2,552742
+echidna_ce_eco,cell_area_um2,558331
 echidna_ce_eco,core_area_um2,3.0933e+06
 echidna_ce_eco,die_area_um2,1.4821e+07
 echidna_ce_eco,excepted_endpoints,10962
 echidna_ce_eco,exceptions,16
-echidna_ce_eco,hold_slack_ns,0.000496
+echidna_ce_eco,hold_slack_ns,0.097872
 echidna_ce_eco,max_delays_ns,10
 echidna_ce_eco,period_ns,10
-echidna_ce_eco,power_mw,287.221
-echidna_ce_eco,setup_slack_ns,0.865525
+echidna_ce_eco,power_mw,287.293
+echidna_ce_eco,setup_slack_ns,0.850813
 echidna_ce_eco,synth_cells,15667
 echidna_ce_eco,throughput_per_sbox,4000
 echidna_ce_eco,timed_endpoints,33492
-echidna_ce_eco,wire_length_um,3.66364e+06
+echidna_ce_eco,wire_length_um,3.73236e+06
 echidna_lane,bench_cycles,4307
 echidna_lane,bench_lane_alarms,6
 echidna_lane,bench_lane_bits_per_kcycle,4000
@@ -61,15 +61,15 @@ echidna_lane_eco,bench_lane_key_load_cycles,177
 echidna_lane_eco,bench_lane_latency_cycles,164
 echidna_lane_eco,bench_lane_split_bits_consumed,36864
 echidna_lane_eco,bench_lane_split_bits_supplied,42872
-echidna_lane_eco,cell_area_um2,777372
+echidna_lane_eco,cell_area_um2,778100
 echidna_lane_eco,core_area_um2,1.65355e+06
 echidna_lane_eco,die_area_um2,1.71526e+06
 echidna_lane_eco,excepted_endpoints,0
 echidna_lane_eco,exceptions,4
-echidna_lane_eco,hold_slack_ns,0.050476
+echidna_lane_eco,hold_slack_ns,0.043916
 echidna_lane_eco,period_ns,10
-echidna_lane_eco,power_mw,66.3118
-echidna_lane_eco,setup_slack_ns,-0.334754
+echidna_lane_eco,power_mw,66.2874
+echidna_lane_eco,setup_slack_ns,0.087407
 echidna_lane_eco,synth_cells,27667
 echidna_lane_eco,timed_endpoints,37620
-echidna_lane_eco,wire_length_um,4.41471e+06
+echidna_lane_eco,wire_length_um,4.40582e+06
