@@ -145,6 +145,18 @@ Nets rerouted                   37,945        38,055        12,030        13,069
 DRC, LVS, antennas              clean         clean         clean         clean
 ==============================  ============  ============  ============  ============
 
+The verdict lines of the post-ECO runs in that ``make signoff`` read:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 101 s
+   PASS  frozen       4 of 4 items passed, 202 s
+   PASS  clocks       10 of 10 items passed, 206 s
+   PASS  drc          3 of 3 items passed, 474 s
+   PASS  lvs          10 of 10 items passed, 566 s
+   SIGNOFF PASS echidna_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN echidna_ce_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+
 Flat timing of the post-ECO levels at the updated kit now reads +0.076 ns
 of setup at the slow corner in functional mode and +0.044 ns of hold at the
 fast corner, and every project step of the run passed.
