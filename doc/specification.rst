@@ -402,10 +402,29 @@ unit. Each has a 128-bit state of the xoroshiro kind (rotations and XOR
 only), stepped once a cycle, with a fixed nonzero reset state. Its 64-bit
 output is the XOR of the two halves of the state.
 
+The low half of the state is s0 and the high half s1, and 32-bit state word
+w is bits 32w to 32w + 31. With m = s0 xor s1, a step gives
+s0 = rotl(s0, 24) xor m xor (m << 16) and s1 = rotl(m, 37) on 64-bit words.
+The output in a cycle is s0 xor s1 of the state held in that cycle. The
+state steps at every clock edge at which ``seed_ready`` is high, so the
+output first changes one cycle after ``seed_ready`` rises. The reset states
+are the SHA-512 and SHA-384 initial hash words listed below, given as s1
+then s0.
+
+=========  ======================================
+Generator  Reset state (s1, s0)
+=========  ======================================
+0          6a09e667f3bcc908 bb67ae8584caa73b
+1          3c6ef372fe94f82b a54ff53a5f1d36f1
+2          510e527fade682d1 9b05688c2b3e6c1f
+3          1f83d9abfb41bd6b 5be0cd19137e2179
+4          cbbb9d5dc1059ed8 629a292a367cd507
+=========  ======================================
+
 The generators are reseeded from the chip's TRNG over the seed port. Seed
 word k since reset is XORed into 32-bit state word k mod 4 of generator
-(k div 4) mod 5 at its accepting edge. The masks keep flowing every cycle
-during reseeding.
+(k div 4) mod 5 at its accepting edge, after that edge's step. The masks
+keep flowing every cycle during reseeding.
 
 ``mask_valid`` rises once 20 words have been absorbed since reset, which is
 each generator once, and stays high until the next core reset. It goes to

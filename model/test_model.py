@@ -8,7 +8,7 @@ import random
 
 import pytest
 
-from . import gen_cases, keys, sm4, stream, xts
+from . import gen_cases, keys, maskgen, sm4, stream, xts
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -274,6 +274,39 @@ def test_lane_writes():
     assert [a for a, _ in writes] == list(range(160, 192))
     assert [keys.lane_round_key(d) for _, d in writes] == sm4.expand_key(key)
     assert all((d & 0xFFFFFFFF) != keys.lane_round_key(d) for _, d in writes)
+
+# ----------------------------------------------------------------------------
+# Mask generators
+# ----------------------------------------------------------------------------
+
+
+def test_mask_reset_outputs():
+    generator = maskgen.MaskGenerator()
+    assert generator.masks()[0] == 0x6A09E667F3BCC908 ^ 0xBB67AE8584CAA73B
+    assert len(set(generator.masks())) == maskgen.GENERATORS
+
+
+def test_mask_step_keeps_samples_apart():
+    rng = random.Random(24)
+    states = {maskgen.step(rng.getrandbits(128)) for _ in range(2000)}
+    assert len(states) == 2000
+    assert maskgen.step(0) == 0
+
+
+def test_mask_seed_word_places():
+    for k in range(2 * maskgen.SEEDED_WORDS):
+        seeded = maskgen.MaskGenerator()
+        plain = maskgen.MaskGenerator()
+        for _ in range(k):
+            seeded.clock(0)
+            plain.clock()
+        seeded.clock(0x80000001)
+        plain.clock()
+        generator = (k // 4) % 5
+        difference = [a ^ b for a, b in zip(seeded.states, plain.states)]
+        assert difference[generator] == 0x80000001 << (32 * (k % 4))
+        assert sum(1 for d in difference if d) == 1
+    assert seeded.seeded
 
 # ----------------------------------------------------------------------------
 # Committed vectors

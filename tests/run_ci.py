@@ -32,6 +32,7 @@ STEPS = [
     ("dropped lane result at the top", "sh tests/fault/run.sh +case=drop"),
     ("extra lane result at the top", "sh tests/fault/run.sh +case=extra"),
     ("rate after a K1 load", "sh tests/rate_after_load/run.sh"),
+    ("masks after seeding", "sh tests/maskgen/run.sh"),
 ]
 
 
