@@ -83,9 +83,9 @@ width in the row (O, P) still let it move cells by 129 to 656 um. Q finds
 the gap itself and moves the sized cell there, and its first pass ended at
 +0.084 ns. Its legalization had shifted a leaf buffer of the clock tree by
 4 um, whose rerouted leaf went to 151.8 ps of slew at the typical corner
-(the limit is 150) and moved hold on nearby scan paths below zero. R holds
-the clock tree's cells in place, needed only one pass, and is the ECO that
-``make lane-eco`` runs.
+(the limit is 150), and sign-off found one scan path 1 ps short of hold
+after its second pass. R holds the clock tree's cells in place, needed
+only one pass, and is the ECO that ``make lane-eco`` runs.
 
 The sign-off figures of R (``signoff run --only slack,electrical,clocks``
 on the post-ECO lane of the clean checkout) are listed below.
