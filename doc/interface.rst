@@ -208,13 +208,26 @@ after an egress fault         1      all 512 beats zero
 A dropped block is zero in the output and is not whitened, so no tweak
 value ever leaves the engine.
 
-The egress checks that the lane results arrive in the order in which the
-lanes took their blocks and that its own drain position is consistent. Only
-a fault can fail this check. From the first failure until the next core
-reset, every unit whose output starts leaves with all beats zero and the
-error bit set, whatever its outcome would have been. A unit that is already
-leaving when the check fails is completed unchanged, because its blocks were
-written before the fault.
+Every lane result is due exactly 164 cycles after its lane took the block
+(Section 11.3), and the egress takes a result only in its due cycle. An
+egress fault is seen in the cycle in which any of the following happens:
+
+* a result arrives in a cycle in which no result is due,
+* a due result is missing, or the lanes whose results arrive differ from
+  the lanes that took blocks 164 cycles before,
+* a result arrives while the previous result of its lane is still held,
+* a lane takes a block while 24 sets of lanes are waiting for results,
+* the drain of the egress buffer finds its own position inconsistent.
+
+Only a fault can cause any of these. From the cycle after an egress fault
+until the next core reset, every block that the egress writes is zero and
+every unit whose output starts leaves with all beats zero and the error bit
+set, whatever its outcome would have been. A unit that is already leaving
+is completed unchanged. All its blocks arrived in their due cycles before
+the fault, so no block that a lane did not compute for its position can
+leave with the error bit clear. The same egress fault also raises
+``alarm`` (Section 6), sets ``STATUS[3]`` (Section 7.3) and holds the key
+port (Section 4.3).
 
 4 Key port
 ==========
@@ -271,7 +284,15 @@ manager must hold them for the whole load.
   expanding it,
 * in the cycle after each accepted word,
 * for a word whose context is enabled, or has a unit in flight from an
-  earlier header.
+  earlier header,
+* from the second cycle after an egress fault (Section 3.5) until the next
+  core reset.
+
+After an egress fault the failed units leave before the lanes have
+returned all their blocks, so no context can count as idle, and every load
+waits for a core reset. A word accepted in the cycle after the fault is
+safe, because up to the fault every unit left only after all its results
+had arrived.
 
 ``key_ready`` is computed for the word on offer. It rises only in the
 cycle after ``key_valid`` has been seen high, so it is high at the earliest
@@ -348,9 +369,14 @@ core reset clears all keys, all units until then are refused.
 a mismatch of its two datapaths, and for each lane output overrun, which only
 a fault can cause. It is the registered OR of the four lanes' alarms and
 follows them by one cycle. The unit that held a dropped block leaves with
-its error bit set. A fault that the egress finds on its check of the lane
-order (Section 3.5) raises no alarm and is not counted. If two lanes raise their alarms in the same cycle,
+its error bit set. If two lanes raise their alarms in the same cycle,
 ``alarm`` pulses once, while the count of each lane (Section 7.3) rises.
+
+The first egress fault after a core reset (Section 3.5) raises one more
+pulse, two cycles after the fault cycle, and sets ``STATUS[3]``. Later
+egress faults raise none until the next core reset. The egress pulse is not
+counted in ``ALARM_COUNT0-3``, and where it meets a lane's alarm in the same
+cycle, ``alarm`` pulses once.
 
 7 Register ring
 ===============
@@ -416,7 +442,8 @@ Address      Name                Access                Reset  Content
 0x01         ``K1_VALID``        read-only             0      bit c set when K1 of context c is valid
 0x02         ``K2_VALID``        read-only             0      bit c set when K2 of context c is valid
 0x03         ``STATUS``          read-only             0      [0] seeded, [1] a unit in flight,
-                                                              [2] core out of reset and reporting
+                                                              [2] core out of reset and reporting,
+                                                              [3] egress fault since the core reset
 0x04-0x07    ``ALARM_COUNT0-3``  read, write clears    0      alarm pulses of lane 0 to 3, saturating
 0x08         ``REFUSED_COUNT``   read, write clears    0      refused units, saturating
 ===========  ==================  ====================  =====  =============================================
@@ -483,7 +510,7 @@ A ring reset alone clears ``CTX_ENABLE`` and disables all contexts in the
 core. Units already accepted complete with what they sampled, and the keys,
 the seeding and the counts are kept. A core reset alone loses all units in
 flight, so ``m_axis`` can stop in the middle of a unit, and clears the keys,
-the seeding and the counts. ``CTX_ENABLE`` keeps its value and is sent to
+the seeding, the counts and an egress fault. ``CTX_ENABLE`` keeps its value and is sent to
 the core again once both sides run. The keys must then be loaded again after
 20 new seed words.
 
@@ -511,6 +538,9 @@ of one context in one cycle    cycle before. If the enable is still clear, the u
                                and is processed with the old key. The rest of the load
                                is held off until the context is disabled and the unit
                                has left, so the old key stays whole.
+Key load after an egress      ``key_ready`` stays low from the second cycle after the
+fault                          fault until a core reset, so no key is written while a
+                               lane can still hold a block of a failed unit.
 Enable changes during a load   Enabling the context holds off the remaining words. Words
                                already taken are kept, and the key stays invalid until
                                the load ends. Enabling it during the expansion does not
@@ -636,3 +666,24 @@ cycle after.
 A block handshake and a key-write handshake in the same cycle both stand,
 and the write is made as Section 11.5 describes. Two
 blocks of one context in different slots are independent.
+
+12 Changes in release 1.2
+=========================
+
+Release 1.2 changes the egress's fault handling by a functional ECO on the
+released layout. Ports, register addresses and normal operation are
+unchanged. The changes against release 1.1 are listed below.
+
+===================  =======================================  ===========================================
+Item                 Release 1.1                              Release 1.2
+===================  =======================================  ===========================================
+Lane result timing   checked only against the order of the    taken only in its due cycle, any other
+                     lanes' groups                            arrival or a missing one is a fault
+                                                              (Section 3.5)
+``key_ready``        unchanged by an egress fault             low from the second cycle after an egress
+                                                              fault until a core reset (Section 4.3)
+``alarm``            no pulse for an egress fault             one pulse for the first egress fault
+                                                              (Section 6)
+``STATUS[3]``        reads 0                                  egress fault since the core reset
+                                                              (Section 7.3)
+===================  =======================================  ===========================================

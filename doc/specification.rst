@@ -324,28 +324,43 @@ order, each whitened with T(j) from its own tweak generator. A dropped block
 send T(j) to the host, from which T(0) and every tweak of the unit follow.
 The unit is then marked as errored.
 
-The egress also checks the order of the results. Every lane returns its
-result exactly 164 cycles after taking the block, so the results must
-arrive in the order and in the groups in which the lanes took their blocks.
-The egress records the set of lanes that take a block in each cycle, at
-most 24 sets at a time (six blocks in flight in each lane), and compares
-the results of each cycle with the oldest set. The arrivals of each lane
-are counted, which names the block that the lane holds, and the drain
-position is counted twice. A fault is seen when results arrive in another
-set than the oldest one or with no set recorded, when a lane takes a block
-while 24 sets are recorded, or when a result arrives while the previous
-result of its lane is still held. It is also seen when a drained result is
-not held or its lane's count does not match the block being written, or
-when the two drain counts differ. Only a fault can cause any of these, and
-a held result is never overwritten.
+The egress also checks the timing and order of the results. Every lane
+returns its result exactly 164 cycles after taking the block, so a result
+is due in exactly one cycle, and the results must arrive in the groups in
+which the lanes took their blocks. A 164-stage shift register carries a
+bit for every cycle in which any lane took a block, and its last stage
+marks the cycles in which results are due. The egress also records the set
+of lanes that take a block in each cycle, at most 24 sets at a time (six
+blocks in flight in each lane), and compares the results of each due cycle
+with the oldest set. The arrivals of each lane are counted, which names the
+block that the lane holds, and the drain position is counted twice. A fault
+is seen when a result arrives in a cycle in which none is due, when a due
+cycle passes without a result, when results arrive in another set than the
+oldest one or with no set recorded, when a lane takes a block while 24 sets
+are recorded, or when a result arrives while the previous result of its
+lane is still held. It is also seen when a drained result is not held or
+its lane's count does not match the block being written, or when the two
+drain counts differ. Only a fault can cause any of these, and a held result
+is never overwritten.
 
 After the first such fault the egress fails closed until the next core
 reset. Every block that it writes from then on is zero, and the drain no
 longer waits for results, because their count is no longer known. A unit
 whose output starts after the fault leaves as 512 zero beats with the error
 bit set. A unit that is already leaving is completed unchanged, which keeps
-its ``tuser`` constant. Its blocks were all written before the fault. The
-fault raises no alarm and is not counted.
+its ``tuser`` constant. Its blocks were all taken in their due cycles and
+written before the fault. An extra result is thus seen in the cycle it
+arrives, before the drain can write it, so a unit that it reaches leaves
+with the error bit set.
+
+Because failed units leave while their blocks may still be in the lanes,
+the in-flight state of the contexts no longer covers the lanes after a
+fault. The fault therefore holds ``key_ready`` low until the next core
+reset, so that no key is written under a block in flight. The first fault
+also gives one ``alarm`` pulse and sets the ``STATUS[3]`` bit that the ring
+reads, and a core reset clears both (ECHIDNA-CE Interface Specification,
+Sections 3.5, 4.3, 6 and 7.3). These rules were added in release 1.2 by a
+functional ECO of the released top level (Section 11.5).
 
 A refused unit sends nothing to the lanes and reserves an egress buffer like
 any other unit, so that units leave in the order of their headers. It leaves
@@ -948,6 +963,12 @@ The design has the following known limits and weaknesses:
   shared part, in the output register, in the dispatcher, its tweak
   generators and buffers, or in the shared round unit corrupts data without
   an alarm.
+* A result that replaces a lane's own result on the link in its due cycle
+  passes the egress's timing and order checks, because it comes at the
+  right time on the right lane.
+* After an egress fault the engine stays failed until a core reset. Every
+  later unit leaves as zero and no key can be loaded, so the chip's
+  security controller must reset the core to resume service.
 * The masked S-box is not first-order secure under its mask budget. With 14
   fresh bits per S-box per cycle not every stage output can be refreshed.
   An exact first-order leakage computation over all 256 secrets, with
@@ -975,16 +996,3 @@ The design has the following known limits and weaknesses:
   more than about 20 cycles behind, and a key write can hold a lane off.
   No lane was seen to settle into a slower pattern in simulation of K1
   loads under full-rate input.
-* An extra result from a lane is taken as that lane's real result when it
-  arrives while that lane is the only one due and its result register is
-  empty. The fault is seen only when the real result arrives, one to three
-  cycles later in simulation, and the wrong data may by then be written to
-  the egress buffer. The unit then leaves as zero, as long as the fault is
-  seen before the unit starts to leave, which was the case in every run but
-  is not proven.
-* After an egress fault the failed units leave as zero before the lanes
-  have returned all their blocks, so a context counts as idle while blocks
-  of it are still in a lane. A key load for that context can then go ahead,
-  which the rule of the ECHIDNA-CE Interface Specification, Section 10,
-  forbids. The output stays zero until a core reset, so no wrong data
-  leaves.
