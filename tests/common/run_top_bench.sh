@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 
 # Arguments: NAME TOP BENCH_FILE LOG_PATTERN [PLUSARG ...]
+# RTL_DIR names another copy of the RTL, such as the patched one of an ECO.
 
 set -eu
 
@@ -16,6 +17,7 @@ shift 4
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/$name}
+rtl=${RTL_DIR:-rtl}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
@@ -27,7 +29,7 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.sv \
-  rtl/*.sv \
+  "$rtl"/*.sv \
   tb/echidna_sm4_ref.sv tb/echidna_ce_ring_master.sv tb/echidna_ce_env.sv \
   "$bench" > "$build/build.log" 2>&1 || {
     tail -20 "$build/build.log"
