@@ -10,6 +10,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/verif_checks/xcheck}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 netlist=${LANE_NETLIST:-$root/build/echidna_lane/synth/synth.v}
+top_rtl=${RTL_DIR:-$root/rtl}
 case "$netlist" in
     /*) ;;
     *) netlist=$PWD/$netlist ;;
@@ -49,7 +50,7 @@ run() {
     fi
 }
 
-run ce_rtl echidna_ce_xcheck_tb $root/rtl/*.sv "$root/tests/xcheck/echidna_ce_xcheck_tb.sv" "$@"
+run ce_rtl echidna_ce_xcheck_tb "$top_rtl"/*.sv "$root/tests/xcheck/echidna_ce_xcheck_tb.sv" "$@"
 run lane_rtl echidna_lane_xcheck_tb $lane_rtl "$root/tests/xcheck/echidna_lane_xcheck_tb.sv" "$@"
 run lane_netlist echidna_lane_xcheck_tb "$netlist" "$root/tests/xcheck/echidna_lane_xcheck_tb.sv" "$@"
 
