@@ -13,7 +13,10 @@ come from the first such review and R7 to R12 from a second one. Each case
 held for the architecture as first written, and each fix is now part of the
 ECHIDNA-CE Block Specification. R13 is a conflict that the first synthesis
 raised between the planned size and the lane's timing. R14 was found in
-simulation of the top level.
+simulation of the top level. R15 to R17 are the egress fault gaps that
+release 1.2 closes, and R18 to R21 come from a review of that change by a
+reviewer who was given only the requirements and the changed
+specifications.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -163,3 +166,75 @@ records.
        The lane is unchanged.
      - ``tests/rate_after_load`` (2,048 cycles per unit after the load), top
        ``test=workload``, ``tests/fault`` with ``+case=order``
+   * - R15
+     - An extra result from a lane, arriving while that lane alone is due
+       and its result register is empty, was taken as the real result. On a
+       unit's last block the unit started to leave before the real result
+       arrived and was completed with two wrong beats and the error bit
+       clear.
+     - high
+     - A result is taken only in its due cycle, 164 cycles after its lane
+       took the block, and any other arrival or a missing one is an egress
+       fault in that cycle (release 1.2).
+     - ``tests/egress_fault`` ``+case=extra_last`` (fails on release 1.1),
+       ``tests/fault`` ``+case=extra`` and ``+case=drop``
+   * - R16
+     - After an egress fault the failed units left as zero while their
+       blocks were still in the lanes, so the context counted as idle and a
+       key load for it went ahead.
+     - high
+     - ``key_ready`` stays low from the second cycle after an egress fault
+       until a core reset (release 1.2).
+     - ``tests/egress_fault`` ``+case=key_after_fault`` (fails on release
+       1.1)
+   * - R17
+     - An egress fault raised no alarm and was not readable, so the chip's
+       security controller never learnt of it.
+     - medium
+     - The first egress fault gives one ``alarm`` pulse and sets
+       ``STATUS[3]``, and a core reset clears both (release 1.2).
+     - ``tests/egress_fault`` ``+case=fault_alarm`` (fails on release 1.1)
+   * - R18
+     - A fault in a lane's shared slot control moves a block's result into
+       the due cycle of the same lane's previous block. Both checks pass,
+       the unit of the earlier block can start to leave with the error bit
+       clear, and the missing result is seen 32 cycles later. The
+       specification claimed that no such block could leave.
+     - medium
+     - None in release 1.2: holding each unit back until every set
+       recorded before its last result has passed its due cycle would cost
+       up to 164 cycles a unit and more ECO logic. The claim is withdrawn,
+       and the case is a stated limit.
+     - ECHIDNA-CE Block Specification, Section 12; no test
+   * - R19
+     - The held-result check counts a result as overrun if it arrives in
+       the cycle in which the previous result's last word is drained. With
+       one lane held off about 20 cycles behind the others, the drain of
+       the blocks ahead can end in the cycle of that lane's next result, and
+       since a fault now stops service until a core reset, a false fault
+       would cost a reset.
+     - medium
+     - None in release 1.2. The margin is not derived, and the case is a
+       stated limit.
+     - the twelve runs of the top testbench and ``tests/rate_after_load``
+       on the patched RTL, which would fail on any egress fault
+   * - R20
+     - The functional ECO and its scan were not specified. The top's four
+       ``clk`` chains have 10 free places each, too few for the 165 new
+       egress flops.
+     - medium
+     - ECHIDNA-CE Block Specification, Section 11.5: the new egress flops
+       join lane 1's chain 5 behind the lane, and the two ``STATUS`` flops
+       join the chains of bit 113.
+     - ``make egress-checks`` (chain lengths and scan shift through every
+       chain of the ECO netlist)
+   * - R21
+     - Seven rules could not be tested as written: ``out_ready`` outside
+       due cycles, when a unit's output counts as started, the fault cycle
+       of a missing result, an expansion running at the fault, what goes on
+       after a fault, a ring reset alone during a fault, and a take while
+       24 sets are recorded.
+     - low
+     - Each is stated in the ECHIDNA-CE Interface Specification, Sections
+       3.5, 4.3, 9 and 10.
+     - ``tests/egress_fault`` and the top testbench on the patched RTL

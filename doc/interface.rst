@@ -209,25 +209,39 @@ A dropped block is zero in the output and is not whitened, so no tweak
 value ever leaves the engine.
 
 Every lane result is due exactly 164 cycles after its lane took the block
-(Section 11.3), and the egress takes a result only in its due cycle. An
-egress fault is seen in the cycle in which any of the following happens:
+(Section 11.3), and the egress takes a result only in its due cycle. It
+holds every lane's ``out_ready`` high from the second cycle after a core
+reset, so a result counts as arriving in each cycle in which its
+``out_valid`` is high. An egress fault is seen in the cycle in which any of
+the following happens:
 
 * a result arrives in a cycle in which no result is due,
 * a due result is missing, or the lanes whose results arrive differ from
   the lanes that took blocks 164 cycles before,
 * a result arrives while the previous result of its lane is still held,
-* a lane takes a block while 24 sets of lanes are waiting for results,
+* a lane takes a block while 24 sets of lanes are waiting for results and
+  none of them arrives in that cycle,
 * the drain of the egress buffer finds its own position inconsistent.
 
-Only a fault can cause any of these. From the cycle after an egress fault
-until the next core reset, every block that the egress writes is zero and
-every unit whose output starts leaves with all beats zero and the error bit
-set, whatever its outcome would have been. A unit that is already leaving
-is completed unchanged. All its blocks arrived in their due cycles before
-the fault, so no block that a lane did not compute for its position can
-leave with the error bit clear. The same egress fault also raises
-``alarm`` (Section 6), sets ``STATUS[3]`` (Section 7.3) and holds the key
-port (Section 4.3).
+A missing result is seen in its due cycle. Only a fault can cause any of
+these. From the cycle after an egress fault until the next core reset,
+every block that the egress writes is zero, and every unit whose first beat
+is read from the egress buffer after the fault cycle leaves with all beats
+zero and the error bit set, whatever its outcome would have been. A unit
+whose first beat was read earlier is completed unchanged, so ``tuser`` and
+the data stay consistent within it. The first beat is offered on ``m_axis``
+at least six cycles after it is read, so a unit whose first beat is offered
+within six cycles of the fault cycle is always completed unchanged. All the
+blocks of such a unit arrived in their due cycles before the fault, so an
+extra result cannot make a unit leave with the error bit clear. A lane fault
+that moves a result into another block's due cycle on the same lane is not
+seen in time (ECHIDNA-CE Block Specification, Section 12).
+
+After an egress fault the host input, the dispatch to the lanes and the
+lanes' own alarms and counts go on as before, and every unit still leaves
+in order, as zero. The drain of a unit no longer waits for its results. The
+same egress fault also raises ``alarm`` (Section 6), sets ``STATUS[3]``
+(Section 7.3) and holds the key port (Section 4.3).
 
 4 Key port
 ==========
@@ -292,7 +306,8 @@ After an egress fault the failed units leave before the lanes have
 returned all their blocks, so no context can count as idle, and every load
 waits for a core reset. A word accepted in the cycle after the fault is
 safe, because up to the fault every unit left only after all its results
-had arrived.
+had arrived. A load whose word 12 was accepted by then is expanded and its
+valid bit set as usual, since its context had no block in a lane.
 
 ``key_ready`` is computed for the word on offer. It rises only in the
 cycle after ``key_valid`` has been seen high, so it is high at the earliest
@@ -508,7 +523,8 @@ Output               Reset           Note
 
 A ring reset alone clears ``CTX_ENABLE`` and disables all contexts in the
 core. Units already accepted complete with what they sampled, and the keys,
-the seeding and the counts are kept. A core reset alone loses all units in
+the seeding, the counts and an egress fault are kept. ``STATUS`` reads 0
+until the core reports again, and ``STATUS[3]`` then reads 1 again. A core reset alone loses all units in
 flight, so ``m_axis`` can stop in the middle of a unit, and clears the keys,
 the seeding, the counts and an egress fault. ``CTX_ENABLE`` keeps its value and is sent to
 the core again once both sides run. The keys must then be loaded again after
@@ -538,9 +554,10 @@ of one context in one cycle    cycle before. If the enable is still clear, the u
                                and is processed with the old key. The rest of the load
                                is held off until the context is disabled and the unit
                                has left, so the old key stays whole.
-Key load after an egress      ``key_ready`` stays low from the second cycle after the
-fault                          fault until a core reset, so no key is written while a
-                               lane can still hold a block of a failed unit.
+Key load after an egress       ``key_ready`` stays low from the second cycle after the
+fault                          fault until a core reset, so no load starts while a lane
+                               can still hold a block of a failed unit. An expansion
+                               whose last word came earlier completes.
 Enable changes during a load   Enabling the context holds off the remaining words. Words
                                already taken are kept, and the key stays invalid until
                                the load ends. Enabling it during the expansion does not

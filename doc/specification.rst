@@ -334,8 +334,8 @@ of lanes that take a block in each cycle, at most 24 sets at a time (six
 blocks in flight in each lane), and compares the results of each due cycle
 with the oldest set. The arrivals of each lane are counted, which names the
 block that the lane holds, and the drain position is counted twice. A fault
-is seen when a result arrives in a cycle in which none is due, when a due
-cycle passes without a result, when results arrive in another set than the
+is seen when a result arrives in a cycle in which none is due, in a due
+cycle without a result, when results arrive in another set than the
 oldest one or with no set recorded, when a lane takes a block while 24 sets
 are recorded, or when a result arrives while the previous result of its
 lane is still held. It is also seen when a drained result is not held or
@@ -950,6 +950,64 @@ Outline, pins and macro placement stay as they are, which a project check
 compares with the frozen DEF. The ECO's figures and its open items are
 given in the README and in ``runs/``.
 
+11.5 Functional ECO of the egress
+---------------------------------
+
+Release 1.2 changes the egress's fault handling (Section 4.2) on the
+released layout of the top, the database of its kit-update ECO, with the
+lanes' post-ECO views unchanged. The RTL change is a patch in ``eco/``
+that ``make`` applies to a copy of the frozen RTL, and the frozen RTL,
+layouts and kit-update ECO stay as they are. The patched copy is
+synthesized with the frozen settings, and that netlist is the reference of
+the equivalence check.
+
+The patch adds 167 registers and two clock gates. They are listed below
+with the logic that the ECO adds beside them.
+
+==============================  ==========  ============================================
+Registers                       Flip-flops  Logic added
+==============================  ==========  ============================================
+due-cycle shift register        164         an AND at each lane's link pins for a block
+                                            taken and for a result taken, two ORs, the
+                                            due-cycle XOR, and the fault enable's OR
+alarm pulse of the first fault  1           its gate's enable, and ORs at the input and
+                                            the clock gate of the ``alarm`` register
+``STATUS[3]`` held and taken    2           the read of bit 3 at address 0x03 into the
+                                            outgoing flit
+key port hold                   none        an AND at the input of ``key_ready``
+==============================  ==========  ============================================
+
+The logic is small enough to be written as kit cells in the ECO script,
+joined to the frozen netlist's registers and lane pins by name, and the
+equivalence check against the synthesized patch proves it. The script
+takes the database and runs the steps below.
+
+1. Fill is removed, and the new cells are created and joined. Each goes
+   into the free gap nearest the logic that it serves. The band beside the
+   egress check is full, so the shift register is packed around the centre
+   of the freest 100 um square within 300 um of the check and ordered along
+   a serpentine, each stage beside the one before it.
+2. The shift register's clock gate takes the clock two buffers ahead of the
+   check's own gate, and one buffer for every eight sinks carries its clock,
+   reset and scan enable from nets of the frozen trees that have room under
+   the library's fanout limit of 8.
+3. The top's four ``clk`` chains hold 1,190 flops each against the limit of
+   1,200, so the 165 new egress flops enter lane 1's chain 5 ahead of its
+   first band flop, which then holds about 1,100. The two ``STATUS`` flops
+   enter their chains next to bit 113 of the same registers.
+4. The new cells are legalized with every unchanged cell locked except those
+   within 2 um, the clock tree's cells held, and only the new and changed
+   nets are routed, incrementally.
+5. On the extracted wires, slew, load and hold are repaired as in step 4 of
+   Section 11.4, to the frozen top's hold margin of 0.15 ns, and the changed
+   nets are routed again.
+6. Fill follows, and the database, DEF, netlist and GDS are written.
+
+The sign-off configuration of release 1.2 keeps the locked limits, the
+updated kit, the ports, pin shapes, pin order, outline and macro
+placement of release 1.1. The ECO's figures are given in the README and in
+``runs/``.
+
 12 Stated limits
 ================
 
@@ -965,7 +1023,18 @@ The design has the following known limits and weaknesses:
   an alarm.
 * A result that replaces a lane's own result on the link in its due cycle
   passes the egress's timing and order checks, because it comes at the
-  right time on the right lane.
+  right time on the right lane. So does a result that a fault in a lane's
+  shared slot control moves into the due cycle of the same lane's previous
+  block. The missing result is seen 32 cycles later, when the unit of that
+  block may already be leaving with the error bit clear.
+* The egress holds one result per lane and frees it only at the end of the
+  cycle in which its last word is drained. A lane's next result arrives at least 32 cycles
+  after the previous one, but a lane held off about 20 cycles behind the
+  others delays the drain of the blocks ahead of it, so the margin before a
+  held result counts as overrun is only a few cycles and is not derived.
+  No egress fault occurred in any run of the testbench, including K1 loads
+  under full-rate input. Because a fault now stops service until a core
+  reset, a false one would cost a reset.
 * After an egress fault the engine stays failed until a core reset. Every
   later unit leaves as zero and no key can be loaded, so the chip's
   security controller must reset the core to resume service.
@@ -973,17 +1042,18 @@ The design has the following known limits and weaknesses:
   fresh bits per S-box per cycle not every stage output can be refreshed.
   An exact first-order leakage computation over all 256 secrets, with
   glitch-extended probes on one S-box with uniformly shared inputs, gives a
-  statistical distance between secrets of 0.071 in the cones of stages 2
-  and 3, zero in stage 4, and 0.120 for pairs of output shares (worst
-  secret 0x75, which maps to zero ahead of the inversion). The state shares
-  are not refreshed between rounds, and the uniformity of the S-box is not
-  proven. A variant with linear correction terms between shares, at the
-  same mask budget and about 10% more cells, measured 0.056 and 0.040 on
-  the same computation. It is not adopted, because no round-level leakage
-  computation has been run on it. Stage 2 can only reach zero with at least
-  16 fresh bits per S-box per cycle.
-* No test of the project checks the masking. The functional tests, the
-  equivalence check and sign-off all pass on an unmasked design.
+  statistical distance between secrets of 0.071 (73/1024) in the cones of
+  stages 2 and 3, zero in stages 1 and 4, and 0.120 for pairs of output
+  shares (worst secret 0x75, which maps to zero ahead of the inversion).
+  The computation is ``python3 -m model.leakage``, and its run is recorded
+  in ``runs/sbox_leakage.rst``. The leak comes from stage 1, which
+  refreshes only the low two bits of shares 0 and 1. The state shares are
+  not refreshed between rounds, transitions between cycles are not
+  modelled, and the uniformity of the S-box is not proven.
+* Only the S-box bench of ``tests/leakage``, which compares the S-box's
+  registers with the share model cycle by cycle, and the mask generator
+  test check the masking. The functional tests, the equivalence check and
+  sign-off all pass on an unmasked design.
 * The mask generators are linear, because each is a xoroshiro-style state
   with an XOR output. The masks are only as unpredictable as the seed
   words, and the engine does not enforce a reseed rate.
