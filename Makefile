@@ -30,6 +30,7 @@ include flow/lane/lane.mk
 include flow/handoff/handoff.mk
 include flow/kit/kit.mk
 include eco/eco.mk
+include eco/egress.mk
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -69,18 +70,20 @@ ce-scan-shift: $(CE_BUILD)/final/final.odb $(LANE_BUILD)/final/final.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels rebuilt to GDS from the committed files, the updated kit and
-# both ECOs, the project's own checks on the frozen and the post-ECO layouts,
-# then four whole sign-off runs one after the other: the frozen lane and top,
-# and the post-ECO lane and top, whose levels checks read the lane's runs. It
-# runs outside CI. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did. SIGNOFF_ARGS goes to every run (--record
-# after a change that moves the main figures).
+# Both levels rebuilt to GDS from the committed files, the updated kit, both
+# kit-update ECOs and the egress ECO of the top, the project's own checks on
+# every layout, then five whole sign-off runs one after the other: the frozen
+# lane and top, the post-ECO lane and top, whose levels checks read the
+# lane's runs, and the top after the egress ECO. It runs outside CI. Every
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did. SIGNOFF_ARGS goes to every run (--record after a change that
+# moves the main figures).
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat
-SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco
+SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat \
+                 egress-checks egress-flat
+SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_ce_egress_eco
 
-signoff: lane ce lane-eco ce-eco
+signoff: lane ce lane-eco ce-eco egress-synth egress-eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	sh tests/xcheck/run.sh || failed="$$failed xcheck"; \

@@ -33,6 +33,11 @@ STEPS = [
     ("extra lane result at the top", "sh tests/fault/run.sh +case=extra"),
     ("rate after a K1 load", "sh tests/rate_after_load/run.sh"),
     ("masks after seeding", "sh tests/maskgen/run.sh"),
+    ("S-box registers against the model", "sh tests/leakage/run.sh"),
+    ("egress faults of release 1.2",
+     "make egress-rtl && for case in extra_last key_after_fault fault_alarm; do "
+     "RTL_DIR=build/eco/echidna_ce_egress/rtl BUILD_DIR=build/ci/egress_$case "
+     "sh tests/egress_fault/run.sh +case=$case || exit 1; done"),
 ]
 
 

@@ -21,13 +21,21 @@ HANDOFF_KIT_eco      := updated kit
 HANDOFF_NAME_frozen  := frozen
 HANDOFF_NAME_eco     := post-ECO
 
+# The egress ECO of release 1.2 changes only the top, in a folder of its own.
+HANDOFF_BUILD_egress ?= build/eco
+HANDOFF_CELLS_egress ?= build/kit/lib
+HANDOFF_KIT_egress   := updated kit
+HANDOFF_NAME_egress  := egress ECO
+HANDOFF_FINAL_egress := build/eco/echidna_ce_egress/final
+
 HANDOFF_SRAMS_echidna_lane = $(LANE_SRAM)
 HANDOFF_SRAMS_echidna_ce   = $(basename $(notdir $(CE_SRAM_LEFS)))
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco handoff-egress
 
 handoff:     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/frozen/$(level)/MANIFEST.txt)
 handoff-eco: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/eco/$(level)/MANIFEST.txt)
+handoff-egress: $(HANDOFF_ROOT)/egress/echidna_ce/MANIFEST.txt
 
 # ------------------------------------------------------------------------------
 # Names within a level's recipe, whose stem is STATE/LEVEL
@@ -35,7 +43,7 @@ handoff-eco: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/eco/$(level)/MANI
 
 handoff_state  = $(word 1,$(subst /, ,$*))
 handoff_level  = $(word 2,$(subst /, ,$*))
-handoff_final  = $(HANDOFF_BUILD_$(handoff_state))/$(handoff_level)/final
+handoff_final  = $(or $(HANDOFF_FINAL_$(handoff_state)),$(HANDOFF_BUILD_$(handoff_state))/$(handoff_level)/final)
 handoff_views  = $(HANDOFF_BUILD_$(handoff_state))/echidna_lane/views
 handoff_cells  = $(HANDOFF_CELLS_$(handoff_state))
 handoff_work   = $(HANDOFF_ROOT)/$(handoff_state)/work/$(handoff_level)
