@@ -179,16 +179,20 @@ The views are built from the routed databases as they stand, and the targets
 never rebuild a layout. Two states are handed off, each with its own kit, as
 listed below.
 
-========  ====================  =======================  =================================
-State     Target                Layouts from             Kit
-========  ====================  =======================  =================================
-frozen    ``make handoff``      ``build/echidna_lane``,  installed kit
-                                ``build/echidna_ce``
-post-ECO  ``make handoff-eco``  ``build/eco``            updated kit, cell Liberty from
-                                                         ``build/kit/lib``
-========  ====================  =======================  =================================
+==========  =======================  ===================================  ==============================
+State       Target                   Layouts from                         Kit
+==========  =======================  ===================================  ==============================
+frozen      ``make handoff``         ``build/echidna_lane``,              installed kit
+                                     ``build/echidna_ce``
+post-ECO    ``make handoff-eco``     ``build/eco``                        updated kit, cell Liberty from
+                                                                          ``build/kit/lib``
+egress ECO  ``make handoff-egress``  ``build/eco/echidna_ce_egress``,     updated kit, as post-ECO
+                                     the lane's views from ``build/eco``
+==========  =======================  ===================================  ==============================
 
-The views go to ``build/handoff/frozen`` and ``build/handoff/eco``. The
+The views go to ``build/handoff/frozen``, ``build/handoff/eco`` and
+``build/handoff/egress``. Release 1.2 is the egress ECO state of the top
+with the post-ECO state of the lane, whose views it reuses unchanged. The
 updated kit is derived from the installed one by ``flow/kit/kit_update.py``,
 and the cells that it bans are committed in ``flow/kit/banned_cells.txt``.
 The post-ECO views read the updated kit's cell Liberty and the post-ECO
@@ -229,8 +233,28 @@ path group and clock has the same number of timed endpoints and a worst
 setup and hold slack within 1 ps, or if a hand-off file sources a file or
 names a tool.
 
-9 Open items
-============
+9 Changes in release 1.2
+========================
+
+Release 1.2 changes only the top's egress fault handling, by a functional
+ECO of the released layout. Ports, pin shapes, pin order, outline, macro
+placement and register addresses are those of release 1.1, and normal
+operation is unchanged. Three rules change, as the ECHIDNA-CE Interface
+Specification states in Sections 3.5, 4.3, 6, 7.3 and 12:
+
+* a lane result is taken only in its due cycle, so an extra or missing
+  result is an egress fault in that cycle,
+* after an egress fault ``key_ready`` stays low until a core reset, so the
+  key manager's load waits for that reset,
+* the first egress fault gives one ``alarm`` pulse, which no
+  ``ALARM_COUNT`` register counts, and sets ``STATUS[3]``.
+
+The chip's security controller should therefore treat an ``alarm`` pulse
+with ``STATUS[3]`` set as a failed engine and reset the core, after which
+the keys must be loaded again after 20 new seed words.
+
+10 Open items
+=============
 
 The block is not signed off. The following items are open:
 
