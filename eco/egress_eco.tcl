@@ -88,10 +88,11 @@ set scan_enable [pin_net $failed SCE]
 set gate_enable [pin_net $fail_gate SCE]
 set due_clock [eco_net "$egress.due_clk"]
 $due_clock setSigType CLOCK
-# The new gates take the clock two buffers ahead of the check's own gate.
-# A gate and two levels of buffers behind it then bring the shift register
-# near the mean arrival, where one level ahead left it 0.63 ns late.
-set clock_root [net_with_room [upstream_net [pin_net $fail_gate CLK] 2] 2]
+# The shift register's gate takes the clock three buffers ahead of the
+# check's own gate, so that the gate and two levels of buffers behind it
+# bring the register to the mean arrival. One level ahead left it 0.63 ns
+# late, and two levels 0.32 ns.
+set clock_root [net_with_room [upstream_net [pin_net $fail_gate CLK] 3] 1]
 
 lassign [freest_point $index [expr {$check_x - 300}] [expr {$check_y - 300}] [expr {$check_x + 300}] \
     [expr {$check_y + 300}] 100.0] due_x due_y
@@ -130,7 +131,8 @@ set pulse_clock [eco_net eco_egress_pulse_clk]
 $pulse_clock setSigType CLOCK
 eco_cell eco_egress_pulse_or sg13g2_or2_1 [list A $fault_start B $pulse X $pulse_enable] $check_x $check_y
 eco_cell "$egress.u_fault_alarm_gate.u_cell" sg13g2_slgcp_1 \
-    [list CLK $clock_root GATE $pulse_enable SCE $gate_enable GCLK $pulse_clock] $check_x $check_y
+    [list CLK [net_with_room [pin_net $fail_gate CLK] 1] GATE $pulse_enable SCE $gate_enable GCLK $pulse_clock] \
+    $check_x $check_y
 set pulse_flop [eco_cell "$egress.fault_alarm\$_DFF_PP0_" sg13g2_sdfrbpq_1 \
     [list D $fault_start CLK $pulse_clock Q $pulse] $check_x $check_y]
 
