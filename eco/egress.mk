@@ -134,3 +134,19 @@ $(EGRESS)/flat/passed: $(EGRESS)/final/final.odb $(LANE_ECO)/final/final.odb flo
 	mkdir -p $(@D)
 	$(call flat_timing,$(@D),$(EGRESS)/final,$(LANE_ECO)/final,CELL_LIB_DIR=$(abspath $(KIT_LIBS)))
 	touch $@
+
+# Pictures for the documents: the whole top after the egress ECO, and the
+# band beside the egress check with the packed shift register
+.PHONY: egress-picture
+
+egress-picture: $(EGRESS)/final/final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(EGRESS)/final/final.def PICTURE_PNG=$(EGRESS)/final/final_small.png \
+		CE_LANE_LEF=$(CE_ECO_VIEWS)/echidna_lane.lef PICTURE_WIDTH=640 PICTURE_WIRES=1 \
+		openroad -no_init -exit flow/ce/picture.tcl > $(EGRESS)/final/final_small.png.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(EGRESS)/final/final.def PICTURE_PNG=$(EGRESS)/final/detail.png \
+		CE_LANE_LEF=$(CE_ECO_VIEWS)/echidna_lane.lef PICTURE_WIDTH=640 PICTURE_AREA='1150 300 1550 620' \
+		openroad -no_init -exit flow/ce/picture.tcl > $(EGRESS)/final/detail.png.log 2>&1
+	test -s $(EGRESS)/final/final_small.png
+	test -s $(EGRESS)/final/detail.png
+	cp $(EGRESS)/final/final_small.png runs/pictures/ce_egress.png
+	cp $(EGRESS)/final/detail.png runs/pictures/ce_egress_detail.png

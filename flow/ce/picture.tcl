@@ -14,12 +14,18 @@ read_lef $::env(CE_LANE_LEF)
 read_def $::env(PICTURE_DEF)
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 
+# A window in microns, for a detail
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+
 # Supply straps would hide the cells of a placement, so a routed top is
 # drawn with its signal layers alone
 if {[info exists ::env(PICTURE_WIRES)]} {
-    save_image -width $width -display_option {Layers/* true} -display_option {Layers/TopMetal2 false} \
+    save_image -width $width {*}$area -display_option {Layers/* true} -display_option {Layers/TopMetal2 false} \
         -display_option {Instances/* true} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         $::env(PICTURE_PNG)
 } else {
-    save_image -width $width -display_option {Layers/* false} -display_option {Instances/* true} $::env(PICTURE_PNG)
+    save_image -width $width {*}$area -display_option {Layers/* false} -display_option {Instances/* true} $::env(PICTURE_PNG)
 }
