@@ -224,14 +224,16 @@ the following happens:
 * the drain of the egress buffer finds its own position inconsistent.
 
 A missing result is seen in its due cycle. Only a fault can cause any of
-these. From the cycle after an egress fault until the next core reset,
+these, within the margin of the held result that the ECHIDNA-CE Block
+Specification states in Section 12. From the cycle after an egress fault until the next core reset,
 every block that the egress writes is zero, and every unit whose first beat
 is read from the egress buffer after the fault cycle leaves with all beats
 zero and the error bit set, whatever its outcome would have been. A unit
 whose first beat was read earlier is completed unchanged, so ``tuser`` and
 the data stay consistent within it. The first beat is offered on ``m_axis``
 at least six cycles after it is read, so a unit whose first beat is offered
-within six cycles of the fault cycle is always completed unchanged. All the
+no later than six cycles after the fault cycle is always completed
+unchanged. All the
 blocks of such a unit arrived in their due cycles before the fault, so an
 extra result cannot make a unit leave with the error bit clear. A lane fault
 that moves a result into another block's due cycle on the same lane is not
