@@ -459,17 +459,61 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 558,331
      - ``eco_r02_path_repair.rst``
+   * - egress-r01
+     - patched, updated kit
+     - egress ECO, the flow's timing
+     - +1.010
+     - 0.000
+     - +0.046
+     - not kept
+     - 0
+     - not read
+     - ``eco_r03_egress.rst``
+   * - egress-r02
+     - patched, updated kit
+     - egress ECO, sign-off stopped
+     - +1.041 (flow)
+     - 0.000
+     - +0.063 (flow)
+     - not kept
+     - 0
+     - not read
+     - ``eco_r03_egress.rst``
+   * - egress-r03
+     - patched, updated kit
+     - egress ECO, whole sign-off
+     - +0.850
+     - 0.000
+     - +0.101
+     - not kept
+     - 0
+     - 570,290
+     - ``eco_r03_egress.rst``
+   * - egress-r04
+     - patched, updated kit
+     - egress ECO, clean ``make signoff``
+     - +0.850
+     - 0.000
+     - +0.100
+     - not kept
+     - 0
+     - 570,304
+     - ``eco_r03_egress.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first
 preview of the kit update was read, with the flow's figures. ce-r14 is the
 frozen top on lane-r18, and ce-eco its kit-update ECO on the post-ECO lane,
 signed off with the updated kit. ce-eco-r02 is the top's ECO on the views of
-lane-eco-r02, with hold padded to the frozen top's margin.
+lane-eco-r02, with hold padded to the frozen top's margin. egress-r01 to
+egress-r04 are the functional ECO of release 1.2 on ce-eco-r02, with the
+patched RTL. egress-r01 and egress-r02 were read with the flow's own timing
+of both corners, and their area was not read.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
 before and after the ECO, are recorded in ``release_1_0.rst``, and those of
-the post-ECO levels of release 1.1 in ``release_1_1.rst``.
+the post-ECO levels of release 1.1 in ``release_1_1.rst``, and that of the
+top after the egress ECO in ``release_1_2.rst``.
 
 From ce-r04 on, the top has a clock tree and is routed. WNS and TNS are then
 sign-off's setup slack at the slow corner on extracted wires at maximum RC,

@@ -31,6 +31,22 @@ echidna_ce_eco,synth_cells,15667
 echidna_ce_eco,throughput_per_sbox,4000
 echidna_ce_eco,timed_endpoints,33492
 echidna_ce_eco,wire_length_um,3.73236e+06
+echidna_ce_egress_eco,bench_bits_per_kcycle,16000
+echidna_ce_egress_eco,bench_sboxes,4
+echidna_ce_egress_eco,cell_area_um2,570304
+echidna_ce_egress_eco,core_area_um2,3.0933e+06
+echidna_ce_egress_eco,die_area_um2,1.4821e+07
+echidna_ce_egress_eco,excepted_endpoints,11300
+echidna_ce_egress_eco,exceptions,16
+echidna_ce_egress_eco,hold_slack_ns,0.100279
+echidna_ce_egress_eco,max_delays_ns,10
+echidna_ce_egress_eco,period_ns,10
+echidna_ce_egress_eco,power_mw,288.402
+echidna_ce_egress_eco,setup_slack_ns,0.849977
+echidna_ce_egress_eco,synth_cells,15817
+echidna_ce_egress_eco,throughput_per_sbox,4000
+echidna_ce_egress_eco,timed_endpoints,34498
+echidna_ce_egress_eco,wire_length_um,3.7588e+06
 echidna_lane,bench_cycles,4307
 echidna_lane,bench_lane_alarms,6
 echidna_lane,bench_lane_bits_per_kcycle,4000
