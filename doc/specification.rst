@@ -987,14 +987,16 @@ takes the database and runs the steps below.
    egress check is full, so the shift register is packed around the centre
    of the freest 100 um square within 300 um of the check and ordered along
    a serpentine, each stage beside the one before it.
-2. The shift register's clock gate takes the clock two buffers ahead of the
-   check's own gate, and one buffer for every eight sinks carries its clock,
+2. The shift register's clock gate takes the clock three buffers ahead of
+   the check's own gate, so that it comes within 0.18 ns of the mean
+   arrival, and one buffer for every eight sinks carries its clock,
    reset and scan enable from nets of the frozen trees that have room under
    the library's fanout limit of 8.
-3. The top's four ``clk`` chains hold 1,190 flops each against the limit of
-   1,200, so the 165 new egress flops enter lane 1's chain 5 ahead of its
-   first band flop, which then holds about 1,100. The two ``STATUS`` flops
-   enter their chains next to bit 113 of the same registers.
+3. The top's four ``clk`` chains hold 1,189 or 1,190 flops against the
+   limit of 1,200, so the 165 new egress flops enter lane 1's chain 5 ahead
+   of its first band flop, and that chain then holds 1,164 flops with the
+   lane's own. The two ``STATUS`` flops enter their chains just ahead of
+   bit 113 of the same registers.
 4. The new cells are legalized with every unchanged cell locked except those
    within 2 um, the clock tree's cells held, and only the new and changed
    nets are routed, incrementally.
