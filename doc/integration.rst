@@ -256,11 +256,14 @@ the keys must be loaded again after 20 new seed words.
 10 Open items
 =============
 
-The block is not signed off. The following items are open:
+Release 1.2 passes sign-off at both levels, the post-ECO lane and the top
+after the egress ECO. The following items are open:
 
-* In the top's sign-off runs, before and after the ECO, the testbench
-  catches 25 of 30 drawn mutants against a bar of 26. The five survivors
-  change nothing that can be seen at the block's ports.
+* In the sign-off runs of the frozen top and of the kit-update top, whose
+  RTL is frozen, the testbench catches 25 of 30 drawn mutants against a bar
+  of 26. The five survivors change nothing that can be seen at the block's
+  ports. On the patched RTL of release 1.2 it catches 26 of 30, because the
+  draw no longer holds one of those survivors.
 * The stated limits of the ECHIDNA-CE Block Specification, Section 12, stand.
   In particular a fault in a lane's key SRAM read or in the parts that both
   datapaths share is not detected, the masked S-box is not first-order
