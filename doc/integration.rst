@@ -224,14 +224,14 @@ The SPEF files are the flow's extraction, with the capacitance scaled by
 the extraction unscaled.
 
 The SDC files stand alone. The project's constraints count the port budgets
-from the mean clock arrival at the registers, which the sign-off helper
-measures on the layout. In the hand-off files the budgets count from the
-clock pin of the register nearest that mean at the slow corner, which they
-name, and the clocks are propagated. Each mode is timed at the slow corner
-on the routed layout with both files, and the target fails unless every
-path group and clock has the same number of timed endpoints and a worst
-setup and hold slack within 1 ps, or if a hand-off file sources a file or
-names a tool.
+from the mean clock arrival at the registers, which the sign-off command's
+SDC procedures measure on the layout. In the hand-off files the budgets
+count from the clock pin of the register nearest that mean at the slow
+corner, which they name, and the clocks are propagated. Each mode is timed
+at the slow corner on the routed layout with both files, and the target
+fails unless every path group and clock has the same number of timed
+endpoints and a worst setup and hold slack within 1 ps, or if a hand-off
+file sources a file or names a tool.
 
 9 Changes in release 1.2
 ========================

@@ -6,7 +6,7 @@
 """Print the project SDC of one mode as a file that sources nothing.
 
 The project SDC takes its port budgets' reference register and the
-propagation of its clocks from the sign-off helper. The values that the
+propagation of its clocks from the sign-off command's SDC procedures. The values that the
 timer resolved on the routed layout (constraints.tcl) are put in their
 place, and every other line is kept as written.
 """
