@@ -67,20 +67,68 @@ ce-scan-shift: $(CE_BUILD)/final/final.odb $(LANE_BUILD)/final/final.odb
 	sh tests/scan_shift/run.sh ce --self-test
 
 # ------------------------------------------------------------------------------
+# Held-result margin of the egress
+# ------------------------------------------------------------------------------
+
+# The directed run must reach the least margin of 4 cycles on the released
+# RTL. A copy that frees a held result 4 cycles late, or whose drain rests a
+# cycle after each block, must fail it, and a copy that frees it 3 cycles
+# late must show a margin of 1.
+MARGIN_BUILD := build/egress_margin
+MARGIN_RUN    = RTL_DIR=$(CURDIR)/$(MARGIN_BUILD)/$(1)/rtl BUILD_DIR=$(CURDIR)/$(MARGIN_BUILD)/$(1)/bench \
+                sh tests/egress_margin/run.sh $(2) > $(MARGIN_BUILD)/$(1).log 2>&1
+
+.PHONY: egress-margin egress-margin-survey
+
+egress-margin: $(EGRESS)/rtl/done
+	rm -rf $(MARGIN_BUILD)
+	for copy in released late_free late_free_3 slow_drain; do \
+	    mkdir -p $(MARGIN_BUILD)/$$copy && cp -r $(EGRESS)/rtl $(MARGIN_BUILD)/$$copy/rtl || exit 1; \
+	done
+	patch -s -p1 -d $(MARGIN_BUILD)/late_free/rtl < tests/egress_margin/late_free.patch
+	patch -s -p1 -d $(MARGIN_BUILD)/late_free_3/rtl < tests/egress_margin/late_free.patch
+	sed -i 's/FREE_DELAY = 4;/FREE_DELAY = 3;/' $(MARGIN_BUILD)/late_free_3/rtl/echidna_dispatch_egress.sv
+	grep -q 'FREE_DELAY = 3;' $(MARGIN_BUILD)/late_free_3/rtl/echidna_dispatch_egress.sv
+	patch -s -p1 -d $(MARGIN_BUILD)/slow_drain/rtl < tests/egress_margin/slow_drain.patch
+	$(call MARGIN_RUN,released,) & \
+	$(call MARGIN_RUN,late_free,) & \
+	$(call MARGIN_RUN,late_free_3,+expect_margin=1) & \
+	$(call MARGIN_RUN,slow_drain,) & \
+	wait
+	grep -h 'MARGIN least\|egress_margin:' $(MARGIN_BUILD)/*.log
+	grep -q '^egress_margin: PASS$$' $(MARGIN_BUILD)/released.log
+	grep -q '^egress_margin: PASS$$' $(MARGIN_BUILD)/late_free_3.log
+	grep -q '^egress_margin: FAIL$$' $(MARGIN_BUILD)/late_free.log
+	grep -q 'ERROR egress fault at cycle' $(MARGIN_BUILD)/late_free.log
+	grep -q '^egress_margin: FAIL$$' $(MARGIN_BUILD)/slow_drain.log
+	grep -q 'ERROR least margin 1 cycles, expected 4' $(MARGIN_BUILD)/slow_drain.log
+
+# The monitor bound into every run of the sign-off bench and into the
+# project's top-level tests, on the released RTL and its fault benches
+egress-margin-survey: $(EGRESS)/rtl/done
+	rm -rf $(MARGIN_BUILD)_survey
+	mkdir -p $(MARGIN_BUILD)_survey/copy/tests
+	cp -r tests/fault tests/common $(MARGIN_BUILD)_survey/copy/tests
+	cp -r tb $(MARGIN_BUILD)_survey/copy
+	patch -s -p1 -d $(MARGIN_BUILD)_survey/copy < eco/egress/tests.patch
+	$(PYTHON) tests/egress_margin/survey.py --rtl $(EGRESS)/rtl --fault-tests $(MARGIN_BUILD)_survey/copy/tests \
+		--build $(MARGIN_BUILD)_survey/runs --jobs 4
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 # Both levels rebuilt to GDS from the committed files, the updated kit, both
 # kit-update ECOs and the egress ECO of the top, the project's own checks on
-# every layout, then five whole sign-off runs one after the other: the frozen
-# lane and top, the post-ECO lane and top, whose levels checks read the
-# lane's runs, and the top after the egress ECO. It runs outside CI. Every
-# step runs even when an earlier one fails, and the target fails at the end
-# if any did. SIGNOFF_ARGS goes to every run (--record after a change that
-# moves the main figures).
+# every layout and the egress margin checks, then five whole sign-off runs
+# one after the other: the frozen lane and top, the post-ECO lane and top,
+# whose levels checks read the lane's runs, and the top after the egress
+# ECO. It runs outside CI. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did. SIGNOFF_ARGS goes to every run
+# (--record after a change that moves the main figures).
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat \
-                 egress-checks egress-flat
+                 egress-checks egress-flat egress-margin egress-margin-survey
 SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_ce_egress_eco
 
 signoff: lane ce lane-eco ce-eco egress-synth egress-eco

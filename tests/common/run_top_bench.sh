@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------------
 
 # Arguments: NAME TOP BENCH_FILE LOG_PATTERN [PLUSARG ...]
-# RTL_DIR names another copy of the RTL, such as the patched one of an ECO.
+# RTL_DIR names another copy of the RTL, such as the patched one of an ECO,
+# and EXTRA_SOURCES further files, such as a bound monitor.
 
 set -eu
 
@@ -31,7 +32,7 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
   tb/models/sg13g2_slgcp_1.sv \
   "$rtl"/*.sv \
   tb/echidna_sm4_ref.sv tb/echidna_ce_ring_master.sv tb/echidna_ce_env.sv \
-  "$bench" > "$build/build.log" 2>&1 || {
+  "$bench" ${EXTRA_SOURCES:-} > "$build/build.log" 2>&1 || {
     tail -20 "$build/build.log"
     echo "$name: FAIL: build"
     exit 1
