@@ -38,12 +38,17 @@ STEPS = [
      "make egress-rtl && for case in extra_last key_after_fault fault_alarm; do "
      "RTL_DIR=build/eco/echidna_ce_egress/rtl BUILD_DIR=build/ci/egress_$case "
      "sh tests/egress_fault/run.sh +case=$case || exit 1; done"),
+    ("egress margin of release 1.2", "make egress-rtl && make egress-margin"),
+    ("egress margin over the top runs", "make egress-margin-survey"),
 ]
 
 
 # Tests that fail on the present design and stay in as listed misses. Each runs,
 # and its result is printed, but it does not fail the integration run.
-KNOWN_MISSES = []
+KNOWN_MISSES = [
+    ("rate in the slower slot pattern",
+     "BUILD_DIR=build/ci/rate_slow_pattern sh tests/rate_after_load/run.sh +load_at=1857"),
+]
 
 
 def verdict_ok(name, log_text):

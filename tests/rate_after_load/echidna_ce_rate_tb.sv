@@ -52,6 +52,18 @@ module echidna_ce_rate_tb;
   localparam int LOADED_CTX   = 14;
   localparam int MIN_CHECKED  = 4;
 
+  // With load_at the load starts this many cycles after the first block
+  // entered a lane, and with expect_period every checked unit must take
+  // exactly that many cycles.
+  int load_at = -1;
+  int expect_period = -1;
+
+  longint first_take = -1;
+
+  always @(posedge clk)
+    if (rst_n && first_take < 0 && (dut.lane_in_valid & dut.lane_in_ready) != 4'd0)
+      first_take = u_env.cycle;
+
   // ==========================================================================
   // Stream with a load in the second unit
   // ==========================================================================
@@ -71,8 +83,13 @@ module echidna_ce_rate_tb;
     for (int n = 0; n < units; n++)
       u_env.send_unit(4'(1 + n % 2), 1'(n % 2));
 
-    while (u_env.sending == null || u_env.sending.id != first + 1 || u_env.send_beat < 100)
-      u_env.wait_cycles(1);
+    if (load_at >= 0) begin
+      while (first_take < 0 || u_env.cycle < first_take + load_at)
+        u_env.wait_cycles(1);
+    end else begin
+      while (u_env.sending == null || u_env.sending.id != first + 1 || u_env.send_beat < 100)
+        u_env.wait_cycles(1);
+    end
 
     // The context is disabled and has no unit queued, so the load is taken at once.
     if (with_load) begin
@@ -104,7 +121,9 @@ module echidna_ce_rate_tb;
       suffix = checked_from >= 0 ? " (checked)" : "";
       u_env.note($sformatf("unit %0d header at %0d, last beat at %0d, period %0d%s", n - first,
                            u_env.done_units[n].header_cycle, u_env.done_units[n].last_cycle, period, suffix));
-      if (checked_from >= 0 && period > PERIOD_LIMIT)
+      if (checked_from >= 0 && expect_period >= 0 && period != expect_period)
+        u_env.report($sformatf("unit %0d period %0d cycles, expected %0d", n - first, period, expect_period));
+      else if (checked_from >= 0 && expect_period < 0 && period > PERIOD_LIMIT)
         u_env.report($sformatf("unit %0d period %0d cycles, limit %0d", n - first, period, PERIOD_LIMIT));
     end
 
@@ -123,6 +142,8 @@ module echidna_ce_rate_tb;
 
     #1;
     void'($value$plusargs("units=%d", units));
+    void'($value$plusargs("load_at=%d", load_at));
+    void'($value$plusargs("expect_period=%d", expect_period));
     u_env.watchdog_ns = 600000.0;
     u_env.start_up();
     u_env.prepare_context(1);
