@@ -136,16 +136,22 @@ $(EGRESS)/flat/passed: $(EGRESS)/final/final.odb $(LANE_ECO)/final/final.odb flo
 	touch $@
 
 # Pictures for the documents: the whole top after the egress ECO, and the
-# band beside the egress check with the packed shift register
+# band around the egress check with the packed shift register, where the
+# cells that the ECO added and the check's own registers are marked
 .PHONY: egress-picture
 
 egress-picture: $(EGRESS)/final/final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(EGRESS)/final/final.def PICTURE_PNG=$(EGRESS)/final/final_small.png \
 		CE_LANE_LEF=$(CE_ECO_VIEWS)/echidna_lane.lef PICTURE_WIDTH=640 PICTURE_WIRES=1 \
 		openroad -no_init -exit flow/ce/picture.tcl > $(EGRESS)/final/final_small.png.log 2>&1
+	$(PYTHON) eco/added_cells.py --start $(CE_ECO)/final/final.def --eco $(EGRESS)/final/final.def \
+		--out $(EGRESS)/final/added_cells.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(EGRESS)/final/final.def PICTURE_PNG=$(EGRESS)/final/detail.png \
-		CE_LANE_LEF=$(CE_ECO_VIEWS)/echidna_lane.lef PICTURE_WIDTH=640 PICTURE_AREA='1150 300 1550 620' \
-		openroad -no_init -exit flow/ce/picture.tcl > $(EGRESS)/final/detail.png.log 2>&1
+		CE_LANE_LEF=$(CE_ECO_VIEWS)/echidna_lane.lef PICTURE_WIDTH=640 PICTURE_AREA='1000 200 1550 640' \
+		PICTURE_CELLS=$(EGRESS)/final/added_cells.txt \
+		timeout 600 openroad -gui -no_init eco/egress_picture.tcl > $(EGRESS)/final/detail.png.log 2>&1
+	grep -q '^marked [0-9]* cells$$' $(EGRESS)/final/detail.png.log
+	grep -q '^marked [1-9][0-9]* check registers$$' $(EGRESS)/final/detail.png.log
 	test -s $(EGRESS)/final/final_small.png
 	test -s $(EGRESS)/final/detail.png
 	cp $(EGRESS)/final/final_small.png runs/pictures/ce_egress.png

@@ -144,8 +144,12 @@ Chain 11, lane 1's chain 5 with the band flops behind it, holds 1,164
 flops, and chain 24 grew from 1,189 to 1,190. The pictures
 ``runs/pictures/ce_egress.png`` and ``runs/pictures/ce_egress_detail.png``
 (written by ``make egress-picture`` from egress-r04) show the top and the
-band between x = 1,150 and 1,550 um, where the shift register is the block
-of regular rows in the upper middle.
+band between x = 1,000 and 1,550 um and y = 200 and 640 um. In the detail
+the 285 cells that the ECO added are drawn in green, with the packed shift
+register at the upper right and the buffer trees beside it, and the
+registers of the frozen order check in yellow at the lower left. The list
+of added cells is written by ``eco/added_cells.py`` from the DEFs before
+and after the ECO, leaving out fill.
 
 4 Mutants
 =========
