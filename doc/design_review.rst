@@ -16,7 +16,8 @@ raised between the planned size and the lane's timing. R14 was found in
 simulation of the top level. R15 to R17 are the egress fault gaps that
 release 1.2 closes, and R18 to R21 come from a review of that change by a
 reviewer who was given only the requirements and the changed
-specifications.
+specifications. R22 was found in simulation of the top level while the
+margin of R19 was derived.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -214,10 +215,13 @@ records.
        since a fault now stops service until a core reset, a false fault
        would cost a reset.
      - medium
-     - None in release 1.2. The margin is not derived, and the case is a
-       stated limit.
-     - the twelve runs of the top testbench and ``tests/rate_after_load``
-       on the patched RTL, which would fail on any egress fault
+     - None needed. The least margin is 4 cycles under any input
+       (ECHIDNA-CE Block Specification, Section 4.2.1), and legal traffic
+       reaches it but not less.
+     - ``make egress-margin`` (the directed run, which fails on copies that
+       free the held result 4 cycles late or drain a cycle slower) and
+       ``make egress-margin-survey`` (the least margin of every top-level
+       run)
    * - R20
      - The functional ECO and its scan were not specified. The top's four
        ``clk`` chains have 10 free places each, too few for the 165 new
@@ -238,3 +242,14 @@ records.
      - Each is stated in the ECHIDNA-CE Interface Specification, Sections
        3.5, 4.3, 9 and 10.
      - ``tests/egress_fault`` and the top testbench on the patched RTL
+   * - R22
+     - After a K1 load started 1,857 cycles after the first block of a
+       full-rate stream, lane 3 takes its blocks in a cycle of 165 cycles
+       for five blocks, and every later unit takes 2,111 to 2,113 cycles
+       (15,513 bits per 1,000 cycles) until the host input pauses. The lane
+       keeps a slower slot pattern that R14's fix does not remove.
+     - medium
+     - None in this release. The state and its rate are a stated limit
+       (ECHIDNA-CE Block Specification, Section 12).
+     - ``tests/rate_after_load/run.sh +load_at=1857``, which fails, listed
+       as a known miss of CI

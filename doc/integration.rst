@@ -268,3 +268,14 @@ after the egress ECO. The following items are open:
   In particular a fault in a lane's key SRAM read or in the parts that both
   datapaths share is not detected, the masked S-box is not first-order
   secure under its mask budget, and the mask generators are linear.
+* After a K1 load under full-rate host input, a lane can keep a slower slot
+  pattern, and the engine then moves 15,513 bits per 1,000 cycles in place
+  of 16,000 until a pause of the host input leaves the lanes without blocks
+  (ECHIDNA-CE Block Specification, Section 12). In the model of the slot
+  control 160 cycles without a block restore the full rate, which was not
+  run at the top level.
+
+An egress fault under legal traffic cannot occur. A lane's result arrives
+at least 4 cycles after the previous result of that lane has been freed,
+whatever the host, key port and ring do (ECHIDNA-CE Block Specification,
+Section 4.2.1).

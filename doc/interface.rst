@@ -224,8 +224,10 @@ the following happens:
 * the drain of the egress buffer finds its own position inconsistent.
 
 A missing result is seen in its due cycle. Only a fault can cause any of
-these, within the margin of the held result that the ECHIDNA-CE Block
-Specification states in Section 12. From the cycle after an egress fault until the next core reset,
+these. Under any legal input a lane's result arrives at least 4 cycles
+after the previous result of that lane has been freed (ECHIDNA-CE Block
+Specification, Section 4.2.1), so legal traffic never overruns a held
+result. From the cycle after an egress fault until the next core reset,
 every block that the egress writes is zero, and every unit whose first beat
 is read from the egress buffer after the fault cycle leaves with all beats
 zero and the error bit set, whatever its outcome would have been. A unit

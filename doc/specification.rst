@@ -304,9 +304,9 @@ lane has taken its previous block.
 Each lane sees ``in_valid`` as soon as its link register is loaded, and
 takes the block in its own slot turn, whatever the other lanes do. A lane
 must not wait for another one, because a lane that misses its turn gets its
-free slot again only five cycles later. Where a key load has left two of
-its slots free, such a loss can stay in its slot pattern until the host
-input pauses. Because the blocks are read in order, a lane takes block
+free slot again only five cycles later. After a key load a lane can keep a
+slower slot pattern until its input pauses (Section 12). Because the blocks
+are read in order, a lane takes block
 j + 4 at least eight cycles after every block up to j has been taken. A
 result can therefore arrive before those of at most three earlier blocks.
 
@@ -318,8 +318,8 @@ in all such cycles. Without it, a long stall of the host output would fill
 both egress buffers while the lanes still deliver, and results would be lost.
 
 The egress holds the result of each lane in a register of its own, which
-the bound above makes enough, and writes the results to its buffer in block
-order, each whitened with T(j) from its own tweak generator. A dropped block
+is enough by the margin of Section 4.2.1, and writes the results to its
+buffer in block order, each whitened with T(j) from its own tweak generator. A dropped block
 (``out_error``) is written as zero and is not whitened. Whitening it would
 send T(j) to the host, from which T(0) and every tweak of the unit follow.
 The unit is then marked as errored.
@@ -365,6 +365,94 @@ functional ECO of the released top level (Section 11.5).
 A refused unit sends nothing to the lanes and reserves an egress buffer like
 any other unit, so that units leave in the order of their headers. It leaves
 as 512 zero beats with the error bit set.
+
+4.2.1 Held-result margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's result is freed in the cycle in which the egress writes its last
+word, and its held flag clears at the end of that cycle. The margin of a
+result is the number of cycles from that cycle to the arrival of the same
+lane's next result. A result that arrives in the freeing cycle still finds
+the flag set and is an overrun, so the margin must be at least 1. It is at
+least 4 under any input, and legal traffic reaches 4.
+
+The blocks of a unit are numbered k, and block k goes to lane k mod 4. I(k)
+is the cycle in which the ingress reads the first word of block k, t(k) the
+cycle in which its lane takes it, A(k) the cycle in which its result
+arrives and F(k) the cycle in which that result is freed. The terms of the
+margin are listed below with the RTL behind each.
+
+=======================  ===============================  ==========================================
+Term                     Bound                            RTL behind it
+=======================  ===============================  ==========================================
+ingress read order       I(k+1) >= I(k) + 4               the four words of a block are read in four
+                                                          consecutive cycles, and block k+1 only
+                                                          after block k (``issue_word``)
+link hand-over           I(k+4) >= t(k) + 1               a block is read only when its lane's link
+                                                          is free, and the lane's handshake frees it
+                                                          at the next edge (``lane_busy``)
+read pipeline            t(k) >= I(k) + 7                 the last word passes the SRAM input
+                                                          register, the SRAM and the capture
+                                                          register, and ``in_valid`` rises once it
+                                                          is in the link
+slot turn and free       t(k) later by any amount,        the lane takes a block only in the turn
+slots                    and t(k+4) >= t(k) + 32          of a free slot with a full split register
+fixed latency            A(k) = t(k) + 164                exactly 164 cycles in every lane, which
+                                                          the due-cycle check enforces
+drain per block          F(k) = S(k) + 3, where           the held flag is a register, the four
+                         S(k) >= A(k) + 1 and             words of a block are written in
+                         S(k) >= F(k-1) + 1               consecutive cycles, and the drain of a
+                                                          unit waits for nothing else
+=======================  ===============================  ==========================================
+
+Within a unit the drain waits only for results. The unit's egress buffer
+is reserved, and its T(0) is in the FIFO, before its first block is read
+for a lane, and the output side never holds up the drain. The drain
+therefore frees block k in cycle F(k), the largest of A(j) + 4(k - j + 1)
+over the blocks j up to k. The first three terms give t(k+4) >= I(k+4) + 7
+>= I(j+4) + 4(k - j) + 7 >= t(j) + 4(k - j) + 8 for every such j. The
+margin of block k+4 is A(k+4) - F(k), the smallest of t(k+4) - t(j) -
+4(k - j + 1), and it is therefore at least 4 cycles. For j = k the split
+register makes it at least 28.
+
+At a unit boundary the ingress reads the next unit's first word 4 cycles
+later than within a unit, because its read pipeline empties first, and the
+egress starts the next drain 1 cycle later, because it loads the next T(0).
+Each refused unit between them adds 1 cycle on both sides. A boundary
+therefore adds at least 3 cycles to the margin. Every other condition only
+delays I(k) or t(k). Host back-pressure on ``m_axis`` and gaps on
+``s_axis`` delay the start of a unit, refused and errored units send no
+block, K1 loads withhold a lane's slot, K2 loads and tweak requests delay
+T(0), and ring accesses and context enables act only on unit headers. The
+direction changes no timing, and a core reset empties the egress. The
+margin of 4 cycles thus holds over all input. An overrun under legal
+traffic would need a result freed 4 cycles later than stated here, or a
+lane latency other than 164 cycles, which the egress sees as a fault
+anyway.
+
+The margin is exactly 4 when the lane of block j takes it late, after the
+lanes of blocks j+1 to k have taken theirs, and the lane of block k takes
+block k+4 in the cycle that it enters the link. The lane of block k+4 must
+then have taken block k at least 32 cycles before t(k+4) and have a free
+slot in that cycle. A lane that keeps the slower slot pattern of Section 12
+falls one turn behind the others and gives this arrangement in every round.
+In the directed run of the tests, lane 3 takes block 199 of the second unit
+in cycle 6385, 20 cycles after lane 0 took block 200. Lane 0 takes block 204
+in cycle 6397 (t(199) + 12), block 200 is freed in cycle 6557, and block
+204 arrives in cycle 6561. Of the 1,020 margins in that run, 240 are 4
+cycles.
+
+The margin is checked in three ways, on the RTL of release 1.2. The
+directed run must see a least margin of exactly 4 and no egress fault.
+Copies of the egress that free a held result 4 cycles late, or whose
+drain rests one cycle after every block, must fail it. The first overruns
+a held result, and the second leaves a margin of 1, since the three
+blocks ahead of the late one each take a cycle more. A copy that frees it 3
+cycles late must show a margin of 1 and pass. A monitor bound into the
+egress reports the least margin of every run of the top-level testbench
+and of every top-level test, and fails on any overrun under legal traffic
+or on any margin below 4. The commands and figures are given in the tests'
+documentation.
 
 4.3 Shared masked round unit
 ----------------------------
@@ -1029,14 +1117,6 @@ The design has the following known limits and weaknesses:
   shared slot control moves into the due cycle of the same lane's previous
   block. The missing result is seen 32 cycles later, when the unit of that
   block may already be leaving with the error bit clear.
-* The egress holds one result per lane and frees it only at the end of the
-  cycle in which its last word is drained. A lane's next result arrives at least 32 cycles
-  after the previous one, but a lane held off about 20 cycles behind the
-  others delays the drain of the blocks ahead of it, so the margin before a
-  held result counts as overrun is only a few cycles and is not derived.
-  No egress fault occurred in any run of the testbench, including K1 loads
-  under full-rate input. Because a fault now stops service until a core
-  reset, a false one would cost a reset.
 * After an egress fault the engine stays failed until a core reset. Every
   later unit leaves as zero and no key can be loaded, so the chip's
   security controller must reset the core to resume service.
@@ -1059,12 +1139,32 @@ The design has the following known limits and weaknesses:
 * The mask generators are linear, because each is a xoroshiro-style state
   with an XOR output. The masks are only as unpredictable as the seed
   words, and the engine does not enforce a reseed rate.
-* A lane has no spare admission time. Its split register refills in
-  exactly the 32 cycles that its five slots take, and in steady streaming
-  only one slot is free, whose turn comes once in five cycles. A lane that
-  is held off past that turn while two of its slots are free can settle into
-  a slower slot pattern, which it keeps until its input pauses. The
-  dispatcher holds a lane off only while the lane of an earlier block is
-  more than about 20 cycles behind, and a key write can hold a lane off.
-  No lane was seen to settle into a slower pattern in simulation of K1
-  loads under full-rate input.
+* A lane has no spare admission time, and after a K1 load under full-rate
+  input the engine can keep 15,513 bits per 1,000 cycles (2,111 to 2,113
+  cycles a unit) in place of 16,000 until its input pauses. A slot is
+  offered once in five cycles and is free again exactly 160 cycles after
+  its take, and the split register is full 32 cycles after the last take.
+  With blocks waiting in its link, a lane takes the first free slot offered
+  once the split register is full. From five free slots the takes come 32
+  cycles apart and each reuses the slot freed in that cycle, since 32
+  cycles move the turn by two of five slots. While a K1 load writes its
+  round keys, for about 330 cycles, each lane keeps one free slot empty for
+  the writes, so a streaming lane runs on four slots and has two free slots
+  when the load ends. Its takes can then settle into a cycle of 165, 170 or
+  180 cycles for five blocks. Every take in such a cycle already comes at
+  the first cycle that the split register and the slots allow, so the lane
+  cannot catch up, and the cycle repeats while blocks wait in its link. A
+  pause of 160 cycles without a take frees all five slots and restores the
+  32-cycle pattern, which was not run at the top level. These are the
+  settled patterns of a model of the slot
+  control (``python3 -m model.slot_pattern``) over 20,000 random slot
+  states, which ``model/test_slot_pattern.py`` checks. Because the blocks
+  are read in order,
+  the other lanes wait for the slow one, and the engine moves four blocks
+  in each of its periods of 33, 34 or 36 cycles. Legal traffic reaches the
+  33-cycle pattern. Over 1,668 start times of one K1 load, 0 to 5,000
+  cycles after the first block and 3 cycles apart, 46 left one lane in it,
+  and the rest left every lane at 32 cycles. The 34 and 36-cycle patterns
+  were not seen after one load. ``tests/rate_after_load/run.sh
+  +load_at=1857`` runs this state and fails its limit of 2,068 cycles a
+  unit, and it is listed as a known miss of continuous integration.

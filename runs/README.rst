@@ -513,7 +513,9 @@ The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
 before and after the ECO, are recorded in ``release_1_0.rst``, and those of
 the post-ECO levels of release 1.1 in ``release_1_1.rst``, and that of the
-top after the egress ECO in ``release_1_2.rst``.
+top after the egress ECO in ``release_1_2.rst``. The held-result margin of
+the egress and the slower slot pattern after a K1 load, both measured on the
+RTL in simulation, are recorded in ``egress_margin.rst``.
 
 From ce-r04 on, the top has a clock tree and is routed. WNS and TNS are then
 sign-off's setup slack at the slow corner on extracted wires at maximum RC,
