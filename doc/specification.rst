@@ -431,16 +431,22 @@ lane latency other than 164 cycles, which the egress sees as a fault
 anyway.
 
 The margin is exactly 4 when the lane of block j takes it late, after the
-lanes of blocks j+1 to k have taken theirs, and the lane of block k takes
-block k+4 in the cycle that it enters the link. The lane of block k+4 must
-then have taken block k at least 32 cycles before t(k+4) and have a free
-slot in that cycle. A lane that keeps the slower slot pattern of Section 12
-falls one turn behind the others and gives this arrangement in every round.
-In the directed run of the tests, lane 3 takes block 199 of the second unit
-in cycle 6385, 20 cycles after lane 0 took block 200. Lane 0 takes block 204
-in cycle 6397 (t(199) + 12), block 200 is freed in cycle 6557, and block
-204 arrives in cycle 6561. Of the 1,020 margins in that run, 240 are 4
-cycles.
+lanes of blocks j+1 to k have taken theirs, the ingress reads blocks j+4 to
+k+4 back to back from the cycle after t(j), and the lane of block k takes
+block k+4 in the cycle that it enters the link, t(j) + 4(k - j) + 8. That
+lane then needs a full split register, so it must have taken block k at
+least 32 cycles earlier, and a free slot offered in that cycle. For k = j+1
+the late lane is thus at least 20 cycles behind the next one, for k = j+2
+at least 16 cycles behind the second one, and for k = j+3 at least 12
+cycles behind the third one. A lane that keeps the slower slot pattern of
+Section 12 falls one turn behind the others and gives this arrangement in
+every round. In the directed run of the tests, lane 3 takes block 199 of
+the second unit in cycle 6385, 20 cycles after lane 0 took block 200 and 12
+cycles after lane 2 took block 202. Lane 0 takes block 204 in cycle 6397
+(t(199) + 12) and lane 2 block 206 in cycle 6405 (t(199) + 20), each in the
+cycle that the block enters its link. Block 200 is freed in cycle 6557 and
+block 204 arrives in cycle 6561. Of the 1,020 margins in that run, 240 are
+4 cycles.
 
 The margin is checked in three ways, on the RTL of release 1.2. The
 directed run must see a least margin of exactly 4 and no egress fault.
