@@ -48,6 +48,8 @@ STEPS = [
 KNOWN_MISSES = [
     ("rate in the slower slot pattern",
      "BUILD_DIR=build/ci/rate_slow_pattern sh tests/rate_after_load/run.sh +load_at=1857"),
+    ("rate after two loads",
+     "BUILD_DIR=build/ci/rate_two_loads sh tests/rate_after_load/run.sh +load_at=1900 +loads=2 +load_gap=325"),
 ]
 
 

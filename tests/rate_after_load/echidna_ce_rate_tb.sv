@@ -54,9 +54,13 @@ module echidna_ce_rate_tb;
 
   // With load_at the load starts this many cycles after the first block
   // entered a lane, and with expect_period every checked unit must take
-  // exactly that many cycles.
+  // exactly that many cycles. With loads above 1, each load but the last is
+  // followed, once its K1_VALID has been read back, by load_gap cycles and
+  // the next load.
   int load_at = -1;
   int expect_period = -1;
+  int loads = 1;
+  int load_gap = 0;
 
   longint first_take = -1;
 
@@ -93,6 +97,14 @@ module echidna_ce_rate_tb;
 
     // The context is disabled and has no unit queued, so the load is taken at once.
     if (with_load) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < loads - 1; n++) begin
+        u_env.load_key(LOADED_CTX, 1'b0, u_env.random_key());
+        u_env.note($sformatf("K1 load for context %0d from cycle %0d to %0d", LOADED_CTX,
+                             u_env.key_first_cycle, u_env.key_done_cycle));
+        u_env.wait_keys(16'(1) << LOADED_CTX, 16'h0000);
+        u_env.wait_cycles(load_gap);
+      end
       u_env.load_key(LOADED_CTX, 1'b0, u_env.random_key());
       u_env.note($sformatf("K1 load for context %0d from cycle %0d to %0d", LOADED_CTX,
                            u_env.key_first_cycle, u_env.key_done_cycle));
@@ -144,6 +156,8 @@ module echidna_ce_rate_tb;
     void'($value$plusargs("units=%d", units));
     void'($value$plusargs("load_at=%d", load_at));
     void'($value$plusargs("expect_period=%d", expect_period));
+    void'($value$plusargs("loads=%d", loads));
+    void'($value$plusargs("load_gap=%d", load_gap));
     u_env.watchdog_ns = 600000.0;
     u_env.start_up();
     u_env.prepare_context(1);
