@@ -246,10 +246,13 @@ records.
      - After a K1 load started 1,857 cycles after the first block of a
        full-rate stream, lane 3 takes its blocks in a cycle of 165 cycles
        for five blocks, and every later unit takes 2,111 to 2,113 cycles
-       (15,513 bits per 1,000 cycles) until the host input pauses. The lane
-       keeps a slower slot pattern that R14's fix does not remove.
+       (15,513 bits per 1,000 cycles) until the host input pauses. A second
+       load 325 cycles after the first was read back as valid leaves it at
+       170 cycles for five blocks and the units at 2,174 to 2,178 cycles
+       (15,061). The lane keeps a slower slot pattern that R14's fix does
+       not remove.
      - medium
      - None in this release. The state and its rate are a stated limit
        (ECHIDNA-CE Block Specification, Section 12).
-     - ``tests/rate_after_load/run.sh +load_at=1857``, which fails, listed
-       as a known miss of CI
+     - ``tests/rate_after_load/run.sh +load_at=1857`` and ``+load_at=1900
+       +loads=2 +load_gap=325``, which fail, listed as known misses of CI

@@ -269,8 +269,9 @@ after the egress ECO. The following items are open:
   datapaths share is not detected, the masked S-box is not first-order
   secure under its mask budget, and the mask generators are linear.
 * After a K1 load under full-rate host input, a lane can keep a slower slot
-  pattern, and the engine then moves 15,513 bits per 1,000 cycles in place
-  of 16,000 until a pause of the host input leaves the lanes without blocks
+  pattern, and the engine then moves 15,513 bits per 1,000 cycles after one
+  load and 15,061 after two, in place of 16,000, until a pause of the host
+  input leaves the lanes without blocks
   (ECHIDNA-CE Block Specification, Section 12). In the model of the slot
   control 160 cycles without a block restore the full rate, which was not
   run at the top level.

@@ -1145,9 +1145,10 @@ The design has the following known limits and weaknesses:
 * The mask generators are linear, because each is a xoroshiro-style state
   with an XOR output. The masks are only as unpredictable as the seed
   words, and the engine does not enforce a reseed rate.
-* A lane has no spare admission time, and after a K1 load under full-rate
+* A lane has no spare admission time, and after K1 loads under full-rate
   input the engine can keep 15,513 bits per 1,000 cycles (2,111 to 2,113
-  cycles a unit) in place of 16,000 until its input pauses. A slot is
+  cycles a unit) after one load and 15,061 (2,174 to 2,178 cycles) after
+  two, in place of 16,000, until its input pauses. A slot is
   offered once in five cycles and is free again exactly 160 cycles after
   its take, and the split register is full 32 cycles after the last take.
   With blocks waiting in its link, a lane takes the first free slot offered
@@ -1168,9 +1169,14 @@ The design has the following known limits and weaknesses:
   are read in order,
   the other lanes wait for the slow one, and the engine moves four blocks
   in each of its periods of 33, 34 or 36 cycles. Legal traffic reaches the
-  33-cycle pattern. Over 1,668 start times of one K1 load, 0 to 5,000
-  cycles after the first block and 3 cycles apart, 46 left one lane in it,
-  and the rest left every lane at 32 cycles. The 34 and 36-cycle patterns
-  were not seen after one load. ``tests/rate_after_load/run.sh
-  +load_at=1857`` runs this state and fails its limit of 2,068 cycles a
-  unit, and it is listed as a known miss of continuous integration.
+  33 and 34-cycle patterns. Over 1,668 start times of one K1 load, 0 to
+  5,000 cycles after the first block and 3 cycles apart, 46 left one lane
+  in the 33-cycle pattern, and the rest left every lane at 32 cycles. Over
+  1,525 pairs of loads, the first started 0 to 3,000 cycles after the first
+  block and the second 0 to 600 cycles after the first was read back as
+  valid, 552 left a lane at 33 cycles and one at 34. The 36-cycle pattern
+  was not seen, and 496 triples of loads left no lane slower than 33.
+  ``tests/rate_after_load/run.sh +load_at=1857`` and ``+load_at=1900
+  +loads=2 +load_gap=325`` run the 33 and 34-cycle states. Both fail their
+  limit of 2,068 cycles a unit and are listed as known misses of
+  continuous integration.

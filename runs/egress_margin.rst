@@ -106,9 +106,21 @@ state.
    rate_after_load: FAIL
 
 The run fails in the same way on the frozen RTL, whose lanes are the same,
-and is listed as a known miss of CI. The model of the slot control
+and is listed as a known miss of CI.
+
+A second sweep used two loads, the first started 0 to 3,000 cycles after
+the first block in steps of 50 and the second 0 to 600 cycles after the
+first was read back as valid in steps of 25. Of its 1,525 runs, 552 left a
+lane at 33 cycles a block and one, loads at 1,900 and 325 cycles, left lane
+3 at 36, 32, 34, 32 and 36 cycles, 170 cycles for five blocks. That state
+is run by ``tests/rate_after_load/run.sh +load_at=1900 +loads=2
++load_gap=325``, whose units take 2,174 to 2,178 cycles (15,061 bits per
+1,000 cycles), on the frozen and the patched RTL alike, and it is the
+second known miss. A sweep of 496 triples of loads left no lane slower
+than 33 cycles. The least held-result margin in all 2,021 runs of the two
+sweeps was 4. The model of the slot control
 (``python3 -m model.slot_pattern``) settles from 20,000 random slot states
 into periods of 32, 33, 34 and 36 cycles a block, and a pause of 160 cycles
 without a take brings every pattern back to 32. The engine was not run with
-such a pause, and the 34 and 36-cycle patterns were not seen at the top
-level after one load. No change of the lane was made.
+such a pause, and the 36-cycle pattern was not seen at the top level. No
+change of the lane was made.
