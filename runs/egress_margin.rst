@@ -53,6 +53,10 @@ after block 200 was freed, as the derivation gives for t(204) = t(199) + 12.
 2 Checks and bad inputs
 =======================
 
+Both margin checks also ran as project steps of one clean ``make signoff``
+of commit a11b6dc (102 minutes), where they passed and every figure of
+``runs/signoff.csv`` came out unchanged.
+
 ``make egress-margin`` ran the directed test on the patched RTL and on
 three copies changed by the test patches, in 37 s. Its summary lines are
 below.
