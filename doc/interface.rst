@@ -631,12 +631,39 @@ Port              Dir  Width  Meaning
 
 ``in_ready`` is high only in a cycle whose handshake puts the block into the
 turn of a free slot at edge 3 of the cycle table (ECHIDNA-CE Block
-Specification, Section 3.1), only while the split register is full, and
-never for a slot kept empty for a key write. The split register fills in 32
-cycles of ``mask_valid`` and is emptied by each accepted block. Handshakes
-are therefore at least 32 cycles apart. With ``mask_valid`` high and no key
-write pending a lane accepts one block every 32 cycles. Until ``mask_valid``
-has been high for 32 cycles after reset, ``in_ready`` stays low.
+Specification, Section 3.1), only while the lane holds 32 unused mask
+bytes, and never for a slot kept empty for a key write. A block needs 32
+mask bytes for its split, and the lane counts the bytes that it holds as
+listed below. Edges are numbered as clock cycles, and edge *x* closes cycle
+*x*.
+
+=========================  ==============================================
+Event                      Held bytes
+=========================  ==============================================
+reset                      0
+``mask_valid`` high in     one more from edge *x* + 1, unless 36 are held,
+cycle *x*                  in which case the byte is dropped
+handshake in cycle *E*     32 fewer from edge *E*, the oldest ones
+=========================  ==============================================
+
+Up to 32 held bytes are in the split register and up to four more are
+spares, which a lane keeps only while its split register is full. The
+handshake in cycle *E* needs at least 32 bytes held at edge *E* - 1, so it
+uses only bytes from ``mask_valid`` cycles up to *E* - 2. The byte of
+cycle *E* - 1 counts toward the next block. ``in_ready`` is high in cycle
+*E* exactly when the slot turn of cycle *E* is free and not kept for a key
+write, and 32 bytes are held at edge *E* - 1. Until ``mask_valid`` has been
+high for 32 cycles after reset, ``in_ready`` stays low.
+
+A block uses up 32 bytes, and at most 36 are held, so handshakes are at
+least 28 cycles apart. Any six handshakes of a lane span at least 160
+cycles, because two of them fill the same slot, and any seven span at least
+188 cycles, so at most six blocks of a lane are in flight. With
+``mask_valid`` high and a block always waiting, a lane accepts exactly five
+blocks in every 160 cycles from at most 160 cycles after the last cycle in
+which it had no block waiting, held a key write or was in reset. Without
+the spares, release 1.2 could settle at five blocks in 165, 170 or 180
+cycles after a key load (Section 13).
 
 11.3 Output link and latency
 ----------------------------
@@ -658,8 +685,8 @@ only to count its cells and is not placed in the engine.
 ----------
 
 ``mask_data[14k+13:14k]`` are the fresh bits of S-box k (k = 0 to 3), and
-``mask_data[63:56]`` shift into the split register in cycles where
-``mask_valid`` is high. ``mask_valid`` must stay high once it has risen,
+``mask_data[63:56]`` are held for the split of the next block in cycles
+where ``mask_valid`` is high, as Section 11.2 counts them. ``mask_valid`` must stay high once it has risen,
 until the next reset.
 
 11.5 Key writes
@@ -708,3 +735,23 @@ Lane result timing   checked only against the order of the    taken only in its 
 ``STATUS[3]``        reads 0                                  egress fault since the core reset
                                                               (Section 7.3)
 ===================  =======================================  ===========================================
+
+13 Changes in release 1.3
+=========================
+
+Release 1.3 changes the lane's admission by a functional ECO of the
+released lane. Ports, register addresses, latency and the rules of the
+host, key, seed and ring ports are unchanged. The changes against release
+1.2 are listed below.
+
+=======================  =========================================  =========================================
+Item                     Release 1.2                                Release 1.3
+=======================  =========================================  =========================================
+Mask bytes held by a     32, and bytes that arrive while the split  up to 36, four of them as spares while
+lane                     register is full are dropped               the split register is full (Section 11.2)
+Lane handshakes          at least 32 cycles apart                   at least 28 cycles apart, any six at least
+                                                                    160 (Section 11.2)
+Rate after a K1 load     a lane can settle at five blocks in 165,   five blocks in every 160 cycles from at
+or an input gap          170 or 180 cycles until its input pauses   most 160 cycles after the disturbance
+=======================  =========================================  =========================================
+

@@ -134,7 +134,7 @@ Edge   Action
 =====  ===================================================================
 1      The input register takes {in_data xor m1 xor m2, m1, m2}, in_ctx
        and in_dir, where m1 and m2 are the low and high halves of the
-       split register.
+       split register. The spare mask bytes move into the split register.
 2      The key SRAMs take the round-0 address, ctx x 32 + 0 for encryption
        or ctx x 32 + 31 for decryption.
 3      The round-0 key shares are registered at the SRAM pins and round 0
@@ -153,7 +153,8 @@ output register to keep this figure.
 ``in_ready`` is high only in a cycle whose handshake puts the block into the
 turn of a free slot at edge 3, and only while the split register is full. It
 stays low for a slot that is kept empty for a key write. Any wait for a
-slot's phase (up to four cycles) is spent in the dispatcher. Every lane
+slot's phase (up to four cycles) is spent in the dispatcher, and the mask
+bytes that arrive meanwhile are kept as spares (Section 3.2.1). Every lane
 output comes from a flip-flop, and every input enters flip-flops placed at
 its pin. The handshake inputs pass through a few gates of handshake logic
 on the way, and ``in_valid``, ``kw_valid`` and ``mask_valid`` also drive
@@ -173,16 +174,74 @@ Bits of mask_data      Use
 [63:56]                shifted into the 256-bit split register
 =====================  ===============================================
 
-The split register shifts only in cycles where ``mask_valid`` is high. It
-counts as full after 32 such cycles and is emptied by each accepted block.
-It therefore refills in one 32-cycle block interval, which is what lets a
-lane sustain one block every 32 cycles. No mask bit is used twice within a
-datapath. The duplicate datapath uses the same bits as the primary one,
-because the two must compute the same result.
+The split register shifts in cycles where ``mask_valid`` is high until it
+holds 32 bytes, which is a full register. While it is full it stops, and up
+to four more bytes are kept in the spare register, a 32-bit shift register
+of its own. Later bytes are dropped. An accepted block takes the whole split
+register, and in the same edge the spares, with the byte of that cycle when
+``mask_valid`` is high, move into its low bytes and count as its first
+bytes. The registers involved are listed below.
+
+=====================  ======  ==================================================
+Register               Bits    Use
+=====================  ======  ==================================================
+``split``              256     two 128-bit masks of the next block
+``split_count``        6       bytes in ``split``, 0 to 32
+``spare``              32      bytes that arrived while ``split`` was full
+``spare_count``        3       bytes in ``spare``, 0 to 4
+=====================  ======  ==================================================
+
+A block uses 32 bytes and at most 36 are held, so a lane takes blocks at
+least 28 cycles apart and refills in one 32-cycle block interval on
+average, which is what lets it sustain one block every 32 cycles. No mask
+bit is used twice within a datapath, because every byte enters ``split``
+once, directly or through ``spare``, and a block uses only bytes that
+entered after the previous block's. The duplicate datapath uses the same
+bits as the primary one, because the two must compute the same result.
 
 Until the mask generator is seeded, ``mask_valid`` is low, the split
 register does not fill and the lane accepts no block. The first block after
 a reset is therefore not split with the generator's known reset output.
+
+3.2.1 Admission and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With blocks waiting in its link, a lane takes a block in the first cycle
+that offers a free slot while its split register is full. A slot is
+offered once in five cycles and is free again exactly 160 cycles after its
+take, so any six takes span at least 160 cycles. A take can wait up to four
+cycles for the turn of a free slot after the split register is full, and
+the spare register keeps the bytes of those four cycles. A byte is
+therefore dropped only while every slot is busy, that is while the five
+latest takes lie within the last 160 cycles. Over any time in which no byte
+is dropped, the takes use the bytes as they arrive, one block for every 32
+cycles.
+
+Without the spares a take that waited lost the bytes of its wait, the next
+take could come no earlier than 32 cycles later, and release 1.2's lanes
+could settle at five blocks in 165, 170 or 180 cycles after a K1 load and
+keep that pattern for as long as blocks waited. Three spare bytes are not
+enough, because a wait of four cycles still loses one.
+
+The recovery is bounded as follows. A disturbance is any cycle in which a
+lane has no block waiting, keeps a slot empty for a key write, or is in
+reset. Each of them only withholds takes. From the end of the last
+disturbance, a lane with blocks waiting takes five blocks in every 160
+cycles at most 160 cycles later, whatever the disturbances were. The bound
+comes from the model of the slot control in ``model/slot_pattern.py``,
+which holds the five slot states, the split register and the spares cycle
+by cycle. It visits every state that a lane can reach from reset when any
+take may be withheld in any cycle, 434,498 states, and follows each of them
+with blocks always waiting. Every one enters a repeating pattern of five
+takes in 160 cycles, or one take in 32, within 160 cycles. With the rule of
+release 1.2 the same model finds patterns of 33, 34 and 36 cycles a block.
+Input gaps of 32 to 36 cycles are the hardest to settle from, and a gap
+costs no block beyond the ones that it withholds.
+
+A K1 load keeps one slot of every lane empty while its writes are pending.
+In the model, a slot kept empty for the whole of a 294 to 400-cycle
+expansion costs a lane two or three blocks, and nothing after the load
+ends.
 
 3.3 Duplicate datapath
 ----------------------
@@ -304,8 +363,9 @@ lane has taken its previous block.
 Each lane sees ``in_valid`` as soon as its link register is loaded, and
 takes the block in its own slot turn, whatever the other lanes do. A lane
 must not wait for another one, because a lane that misses its turn gets its
-free slot again only five cycles later. After a key load a lane can keep a
-slower slot pattern until its input pauses (Section 12). Because the blocks
+free slot again only five cycles later. After a key load or an input gap a
+lane is back at one block every 32 cycles within 160 cycles (Section
+3.2.1). Because the blocks
 are read in order, a lane takes block
 j + 4 at least eight cycles after every block up to j has been taken. A
 result can therefore arrive before those of at most three earlier blocks.
@@ -396,7 +456,8 @@ read pipeline            t(k) >= I(k) + 7                 the last word passes t
                                                           register, and ``in_valid`` rises once it
                                                           is in the link
 slot turn and free       t(k) later by any amount,        the lane takes a block only in the turn
-slots                    and t(k+4) >= t(k) + 32          of a free slot with a full split register
+slots                    and t(k+4) >= t(k) + 28          of a free slot with a full split register,
+                                                          and holds at most four spare bytes
 fixed latency            A(k) = t(k) + 164                exactly 164 cycles in every lane, which
                                                           the due-cycle check enforces
 drain per block          F(k) = S(k) + 3, where           the held flag is a register, the four
@@ -413,7 +474,9 @@ over the blocks j up to k. The first three terms give t(k+4) >= I(k+4) + 7
 >= I(j+4) + 4(k - j) + 7 >= t(j) + 4(k - j) + 8 for every such j. The
 margin of block k+4 is A(k+4) - F(k), the smallest of t(k+4) - t(j) -
 4(k - j + 1), and it is therefore at least 4 cycles. For j = k the split
-register makes it at least 28.
+register and the spares make it at least 24. In release 1.2 this term was
+t(k+4) >= t(k) + 32 and gave 28. The spares change no other term, so the
+least margin stays 4 cycles.
 
 At a unit boundary the ingress reads the next unit's first word 4 cycles
 later than within a unit, because its read pipeline empties first, and the
@@ -435,12 +498,13 @@ lanes of blocks j+1 to k have taken theirs, the ingress reads blocks j+4 to
 k+4 back to back from the cycle after t(j), and the lane of block k takes
 block k+4 in the cycle that it enters the link, t(j) + 4(k - j) + 8. That
 lane then needs a full split register, so it must have taken block k at
-least 32 cycles earlier, and a free slot offered in that cycle. For k = j+1
-the late lane is thus at least 20 cycles behind the next one, for k = j+2
-at least 16 cycles behind the second one, and for k = j+3 at least 12
-cycles behind the third one. A lane that keeps the slower slot pattern of
-Section 12 falls one turn behind the others and gives this arrangement in
-every round. In the directed run of the tests, lane 3 takes block 199 of
+least 28 cycles earlier, and a free slot offered in that cycle. For k = j+1
+the late lane is thus at least 16 cycles behind the next one, for k = j+2
+at least 12 cycles behind the second one, and for k = j+3 at least 8
+cycles behind the third one (20, 16 and 12 in release 1.2). In release
+1.2 a lane in the slower slot pattern fell one turn behind the others and
+gave this arrangement in every round. In the directed run of the tests on
+release 1.2, lane 3 takes block 199 of
 the second unit in cycle 6385, 20 cycles after lane 0 took block 200 and 12
 cycles after lane 2 took block 202. Lane 0 takes block 204 in cycle 6397
 (t(199) + 12) and lane 2 block 206 in cycle 6405 (t(199) + 20), each in the
