@@ -17,7 +17,9 @@ simulation of the top level. R15 to R17 are the egress fault gaps that
 release 1.2 closes, and R18 to R21 come from a review of that change by a
 reviewer who was given only the requirements and the changed
 specifications. R22 was found in simulation of the top level while the
-margin of R19 was derived.
+margin of R19 was derived, and release 1.3 closes it. R23 to R27 come from
+a review of that change by a reviewer who was given only the requirements
+and the changed specifications.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -252,7 +254,62 @@ records.
        (15,061). The lane keeps a slower slot pattern that R14's fix does
        not remove.
      - medium
-     - None in this release. The state and its rate are a stated limit
-       (ECHIDNA-CE Block Specification, Section 12).
-     - ``tests/rate_after_load/run.sh +load_at=1857`` and ``+load_at=1900
-       +loads=2 +load_gap=325``, which fail, listed as known misses of CI
+     - Release 1.3: a lane keeps up to four spare mask bytes while its
+       split register is full, so a take that waits for a slot's turn
+       loses none (ECHIDNA-CE Block Specification, Sections 3.2 and
+       3.2.1). Every reachable state of the slot control settles to five
+       blocks in 160 cycles within 160 cycles.
+     - ``python3 -m pytest model/test_slot_pattern.py`` (every reachable
+       state, and the rule of release 1.2 fails it), ``make rate-tests``
+       (both runs pass on release 1.3 and fail on release 1.2, and a run
+       with input gaps), ``make rate-sweeps`` (1,668 single loads, 1,525
+       pairs and 496 triples)
+   * - R23
+     - The held-byte rule of the Interface Specification, Section 11.2,
+       dropped the byte of cycle *E* - 1 when 36 bytes were held before a
+       handshake in cycle *E*. With ``in_valid`` low in three single cycles
+       a lane then takes its blocks 33 cycles apart for good, the pattern
+       that the change removes.
+     - high
+     - The rule now keeps that byte, as the lane does: 36 held become 5
+       after the handshake. The text of the two specifications now agrees
+       on which byte joins the next block.
+     - ``tests/mask_bytes`` (the directed case of three single-cycle gaps
+       and the predicted accept edge of every block), the lane testbench
+       with the release 1.3 test patch
+   * - R24
+     - The order of the bytes in the split register and the spares was
+       not specified. A lane that shifts the other way, or loads the spares
+       one byte lower, reuses up to 40 bits of the previous block's mask,
+       and no functional test, equivalence check or sign-off check sees it.
+     - medium
+     - The Block Specification, Section 3.2, gives the position of every
+       byte of a block and the order in which the spares move.
+     - ``tests/mask_bytes``, which checks both masks of every block
+       against the oldest unused bytes and fails on a copy that loads the
+       spares one byte lower
+   * - R25
+     - The Interface Specification, Section 11.3, still said that a
+       receiver must take each result within 32 cycles, while two
+       handshakes, and so two results, can now come 28 cycles apart.
+     - low
+     - The figure is now 28 cycles. The egress takes every result in its
+       due cycle, so the top level is not affected.
+     - the lane testbench's overrun check, which expects ``alarm`` from the
+       rule and not from the figure
+   * - R26
+     - The stated limits and the list of known misses still described
+       release 1.2, so the change had no top-level test.
+     - medium
+     - Section 12 is rewritten, and both rate runs are ordinary tests of
+       release 1.3.
+     - ``make rate-tests`` in CI
+   * - R27
+     - The held-result margin checks ran on release 1.2, whose directed
+       run reached a margin of 4 through the slower slot pattern that
+       release 1.3 removes, so the bad copies of the egress might no longer
+       fail it.
+     - medium
+     - The margin checks run again on release 1.3 with the least margin
+       reported (ECHIDNA-CE Block Specification, Section 4.2.1).
+     - ``make rate-margin``

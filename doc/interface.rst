@@ -641,19 +641,23 @@ listed below. Edges are numbered as clock cycles, and edge *x* closes cycle
 Event                      Held bytes
 =========================  ==============================================
 reset                      0
-``mask_valid`` high in     one more from edge *x* + 1, unless 36 are held,
-cycle *x*                  in which case the byte is dropped
+``mask_valid`` high in     one more from edge *x* + 1, except that the
+cycle *x*                  byte is dropped when 36 are held at edge *x*
+                           and cycle *x* + 1 has no handshake
 handshake in cycle *E*     32 fewer from edge *E*, the oldest ones
 =========================  ==============================================
 
-Up to 32 held bytes are in the split register and up to four more are
-spares, which a lane keeps only while its split register is full. The
-handshake in cycle *E* needs at least 32 bytes held at edge *E* - 1, so it
-uses only bytes from ``mask_valid`` cycles up to *E* - 2. The byte of
-cycle *E* - 1 counts toward the next block. ``in_ready`` is high in cycle
-*E* exactly when the slot turn of cycle *E* is free and not kept for a key
-write, and 32 bytes are held at edge *E* - 1. Until ``mask_valid`` has been
-high for 32 cycles after reset, ``in_ready`` stays low.
+A held count *h* at edge *E* - 1 thus becomes *h* - 32, plus one when
+``mask_valid`` was high in cycle *E* - 1, at edge *E*. Up to 32 held bytes
+are in the split register and up to four more are spares, which a lane
+keeps only while its split register is full. The handshake in cycle *E*
+needs at least 32 bytes held at edge *E* - 1, so it uses only bytes from
+``mask_valid`` cycles up to *E* - 2, and the byte of cycle *E* - 1 counts
+toward the next block even when 36 were held. ``in_ready`` is high in cycle
+*E* exactly when the slot turn of cycle *E* is free, it is not withheld
+for a key write (Section 11.5), and 32 bytes are held at edge *E* - 1. If
+``mask_valid`` first rises in cycle *m* after reset, ``in_ready`` is high at
+the earliest in cycle *m* + 33.
 
 A block uses up 32 bytes, and at most 36 are held, so handshakes are at
 least 28 cycles apart. Any six handshakes of a lane span at least 160
@@ -661,7 +665,9 @@ cycles, because two of them fill the same slot, and any seven span at least
 188 cycles, so at most six blocks of a lane are in flight. With
 ``mask_valid`` high and a block always waiting, a lane accepts exactly five
 blocks in every 160 cycles from at most 160 cycles after the last cycle in
-which it had no block waiting, held a key write or was in reset. Without
+which it had no block waiting, had a key write buffered, had ``mask_valid``
+low or was in reset. The spacing within the 160 cycles need not be even,
+and two handshakes can come 28 cycles apart in steady streaming. Without
 the spares, release 1.2 could settle at five blocks in 165, 170 or 180
 cycles after a key load (Section 13).
 
@@ -673,7 +679,7 @@ handshake cycle, and results leave in handshake order. ``out_valid``,
 ``out_data`` and ``out_error`` hold until ``out_ready`` is high. If a result
 is still waiting when the next one is due, the new result replaces it and
 ``alarm`` pulses. The lane cannot hold a result back, and the receiver must
-take each result within 32 cycles.
+take each result within 28 cycles, the least spacing of two handshakes.
 
 On a mismatch between the two datapaths ``out_data`` is zero, ``out_error``
 is 1 and ``alarm`` pulses in the first cycle of ``out_valid``.
@@ -697,7 +703,13 @@ lane is out of reset. After a handshake it stays low until the cycle after
 the write has reached the SRAMs, all three shares at once, with share s from
 ``kw_data[32s+31:32s]`` in ``u_key_sram<s>``. While a write is buffered the
 lane keeps one slot empty, and until that slot has come up free it
-withholds ``in_ready`` for every slot. The write is made in the first read
+withholds ``in_ready`` for every slot. A write counts as buffered at edge
+*E* - 1 when its handshake was in cycle *E* - 1 or earlier and it has not
+been made by edge *E* - 1, and ``in_ready`` in cycle *E* is then withheld
+when no slot is kept yet or the turn of cycle *E* is the kept slot's. The
+slot of cycle *E* becomes the kept one when it is free, a write is
+buffered at edge *E* - 1 and no slot is kept. The kept slot is released in
+its own turn when no write is buffered. The write is made in the first read
 cycle that no block needs, at the latest in the empty slot's read cycle, so
 blocks in flight never stall. A block of the written context
 accepted after ``kw_ready`` has risen again reads the new round key. The

@@ -175,12 +175,17 @@ Bits of mask_data      Use
 =====================  ===============================================
 
 The split register shifts in cycles where ``mask_valid`` is high until it
-holds 32 bytes, which is a full register. While it is full it stops, and up
-to four more bytes are kept in the spare register, a 32-bit shift register
-of its own. Later bytes are dropped. An accepted block takes the whole split
-register, and in the same edge the spares, with the byte of that cycle when
-``mask_valid`` is high, move into its low bytes and count as its first
-bytes. The registers involved are listed below.
+holds 32 bytes, which is a full register. Each byte enters at bits [7:0]
+from the mask pin register and the older ones move up, so byte *n* of a
+block, counted from the oldest, ends in bits [255-8n:248-8n]. The high
+half, the oldest 16 bytes, is m2 and the low half m1. While the register is
+full it stops, and up to four more bytes are kept in the spare register, a
+32-bit shift register of its own that also takes new bytes at [7:0]. Later
+bytes are dropped. An accepted block takes the whole split register, and
+in the same edge the spares move into its low bytes in their order, the
+oldest highest, above the byte in the mask pin register when ``mask_valid``
+was high in the cycle before. They count as the first bytes of the next
+block. The registers involved are listed below.
 
 =====================  ======  ==================================================
 Register               Bits    Use
@@ -224,10 +229,12 @@ keep that pattern for as long as blocks waited. Three spare bytes are not
 enough, because a wait of four cycles still loses one.
 
 The recovery is bounded as follows. A disturbance is any cycle in which a
-lane has no block waiting, keeps a slot empty for a key write, or is in
-reset. Each of them only withholds takes. From the end of the last
+lane has no block waiting, has a key write buffered, has ``mask_valid`` low
+(only before the first seed) or is in reset. Each of them only withholds
+takes, or bytes in the case of ``mask_valid``. From the end of the last
 disturbance, a lane with blocks waiting takes five blocks in every 160
-cycles at most 160 cycles later, whatever the disturbances were. The bound
+cycles at most 160 cycles later, whatever the disturbances were. The spacing within the 160
+cycles need not be even, and two takes can come 28 cycles apart. The bound
 comes from the model of the slot control in ``model/slot_pattern.py``,
 which holds the five slot states, the split register and the spares cycle
 by cycle. It visits every state that a lane can reach from reset when any
@@ -364,7 +371,7 @@ Each lane sees ``in_valid`` as soon as its link register is loaded, and
 takes the block in its own slot turn, whatever the other lanes do. A lane
 must not wait for another one, because a lane that misses its turn gets its
 free slot again only five cycles later. After a key load or an input gap a
-lane is back at one block every 32 cycles within 160 cycles (Section
+lane is back at five blocks in every 160 cycles within 160 cycles (Section
 3.2.1). Because the blocks
 are read in order, a lane takes block
 j + 4 at least eight cycles after every block up to j has been taken. A
