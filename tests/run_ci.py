@@ -4,42 +4,84 @@
 # Steps of continuous integration with a summary
 # ------------------------------------------------------------------------------
 
+import argparse
+import functools
+import os
+import signal
 import subprocess
 import sys
 import time
 from pathlib import Path
+from typing import NamedTuple
 
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
 SIGNOFF_GROUPS = "lock,design,bench,coverage,mutants"
 
+
+class Step(NamedTuple):
+    name: str
+    threads: int
+    seconds: int
+    after: tuple
+    command: str
+
+
+# Threads is the number of cores a step keeps busy for most of its run, and
+# seconds its usual time when run alone, which sets the order in which ready
+# steps start. A step waits for the steps named in its after list, which build
+# or write what it reads.
+LANE_GATE = "lane flow gate"
+FAULT = "mismatch fault at the top"
+FAULT_ORDER = "egress order fault at the top"
+FAULT_DROP = "dropped lane result at the top"
+EGRESS_FAULTS = "egress faults of release 1.2"
+EGRESS_FAULT_BUILD = "build/ci/egress_fault"
+
 STEPS = [
-    ("model", "python3 -m pytest -q model"),
-    ("kit update list", "make kit-check"),
-    ("signoff lane bench",
-     f"signoff run signoff/echidna_lane.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane"),
-    ("signoff top bench",
-     f"signoff run signoff/echidna_ce.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce"),
-    ("lane flow gate", "make ci-lane"),
-    ("top flow gate", "make ci-ce"),
-    ("lane floorplan targets", "make lane-floorplan-check"),
-    ("duplicate datapath", "make check-duplicate"),
-    ("duplicate fault on the netlist", "sh tests/duplicate_fault/run.sh"),
-    ("four-state reset outputs", "sh tests/xcheck/run.sh"),
-    ("mismatch fault at the top", "sh tests/fault/run.sh"),
-    ("egress order fault at the top", "sh tests/fault/run.sh +case=order"),
-    ("dropped lane result at the top", "sh tests/fault/run.sh +case=drop"),
-    ("extra lane result at the top", "sh tests/fault/run.sh +case=extra"),
-    ("rate after a K1 load", "sh tests/rate_after_load/run.sh"),
-    ("masks after seeding", "sh tests/maskgen/run.sh"),
-    ("S-box registers against the model", "sh tests/leakage/run.sh"),
-    ("egress faults of release 1.2",
-     "make egress-rtl && for case in extra_last key_after_fault fault_alarm; do "
-     "RTL_DIR=build/eco/echidna_ce_egress/rtl BUILD_DIR=build/ci/egress_$case "
-     "sh tests/egress_fault/run.sh +case=$case || exit 1; done"),
-    ("egress margin of release 1.2", "make egress-rtl && make egress-margin"),
-    ("egress margin over the top runs", "make egress-margin-survey"),
+    Step("model", 1, 55, (), "python3 -m pytest -q model"),
+    Step("kit update list", 1, 5, (), "make kit-check"),
+    Step("signoff lane bench", 4, 150, (),
+         f"signoff run signoff/echidna_lane.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane"),
+    Step("signoff top bench", 8, 450, (),
+         f"signoff run signoff/echidna_ce.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce"),
+    Step(LANE_GATE, 4, 75, (), "make ci-lane"),
+
+    # The top is built on the lane's views, so its gate follows the lane's.
+    # It runs on four threads but routes the lane on eight, for about half
+    # its time.
+    Step("top flow gate", 6, 260, (LANE_GATE,), "make ci-ce"),
+
+    # lane netlist and placement
+    Step("lane floorplan targets", 1, 5, (LANE_GATE,), "make lane-floorplan-check"),
+    Step("duplicate datapath", 1, 10, (LANE_GATE,), "make check-duplicate"),
+    Step("duplicate fault on the netlist", 4, 5, (LANE_GATE,), "sh tests/duplicate_fault/run.sh"),
+    Step("four-state reset outputs", 4, 5, (LANE_GATE,), "sh tests/xcheck/run.sh"),
+
+    # The fault cases share one bench build, so they run one after another.
+    Step(FAULT, 4, 45, (), "sh tests/fault/run.sh"),
+    Step(FAULT_ORDER, 4, 5, (FAULT,), "sh tests/fault/run.sh +case=order"),
+    Step(FAULT_DROP, 4, 5, (FAULT_ORDER,), "sh tests/fault/run.sh +case=drop"),
+    Step("extra lane result at the top", 4, 5, (FAULT_DROP,), "sh tests/fault/run.sh +case=extra"),
+
+    # top benches
+    Step("rate after a K1 load", 4, 40, (), "sh tests/rate_after_load/run.sh"),
+    Step("masks after seeding", 4, 40, (), "sh tests/maskgen/run.sh"),
+    Step("S-box registers against the model", 4, 10, (), "sh tests/leakage/run.sh"),
+
+    # The three egress cases differ only in their plusargs, so they share one
+    # bench build, and each case's run log is kept under its own name.
+    Step(EGRESS_FAULTS, 4, 50, (),
+         "make egress-rtl && for case in extra_last key_after_fault fault_alarm; do "
+         f"RTL_DIR=build/eco/echidna_ce_egress/rtl BUILD_DIR={EGRESS_FAULT_BUILD} "
+         "sh tests/egress_fault/run.sh +case=$case || exit 1; "
+         f"cp {EGRESS_FAULT_BUILD}/run.log {EGRESS_FAULT_BUILD}/$case.log; done"),
+
+    # The margin targets build four benches side by side, and read the
+    # patched RTL copy that the egress step makes first.
+    Step("egress margin of release 1.2", 8, 45, (EGRESS_FAULTS,), "make egress-rtl && make egress-margin"),
+    Step("egress margin over the top runs", 8, 100, (EGRESS_FAULTS,), "make egress-margin-survey"),
 ]
 
 
@@ -51,6 +93,8 @@ KNOWN_MISSES = [
     ("rate after two loads",
      "BUILD_DIR=build/ci/rate_two_loads sh tests/rate_after_load/run.sh +load_at=1900 +loads=2 +load_gap=325"),
 ]
+MISS_THREADS = 4
+MISS_SECONDS = 40
 
 
 def verdict_ok(name, log_text):
@@ -61,35 +105,137 @@ def verdict_ok(name, log_text):
     return bool(lines) and lines[-1].startswith("SIGNOFF PARTIAL")
 
 
+# ------------------------------------------------------------------------------
+# Scheduling
+# ------------------------------------------------------------------------------
+
+class Job:
+    def __init__(self, step, log):
+        self.step = step
+        self.log = log
+        self.process = None
+        self.start = None
+        self.seconds = None
+        self.returncode = None
+
+    def launch(self):
+        self.start = time.time()
+        with open(self.log, "w") as handle:
+            self.process = subprocess.Popen(self.step.command, shell=True, cwd=ROOT, stdout=handle,
+                                            stderr=subprocess.STDOUT, start_new_session=True)
+
+    def poll(self):
+        if self.process.poll() is None:
+            return False
+        self.returncode = self.process.returncode
+        self.seconds = time.time() - self.start
+        return True
+
+    def stop(self):
+        if self.process and self.process.poll() is None:
+            os.killpg(self.process.pid, signal.SIGTERM)
+
+
+def run_jobs(jobs, threads, on_finish):
+    """Start each job once the jobs it waits for have ended and its threads
+    fit under the cap, the longest chain of work first."""
+    names = {job.step.name for job in jobs}
+    waiting_on = {job.step.name: [] for job in jobs}
+    for job in jobs:
+        for name in job.step.after:
+            if name not in names:
+                continue
+            waiting_on[name].append(job.step.name)
+    seconds = {job.step.name: job.step.seconds for job in jobs}
+
+    @functools.cache
+    def chain(name):
+        return seconds[name] + max((chain(later) for later in waiting_on[name]), default=0)
+
+    pending = sorted(jobs, key=lambda job: -chain(job.step.name))
+    running = []
+    ended = set()
+    try:
+        while pending or running:
+            in_use = sum(job.step.threads for job in running)
+            for job in list(pending):
+                if any(name in names and name not in ended for name in job.step.after):
+                    continue
+                # A step wider than the cap still runs, alone.
+                if running and in_use + job.step.threads > threads:
+                    continue
+                try:
+                    job.launch()
+                except OSError as error:
+                    job.log.write_text(f"run_ci.py: could not start: {error}\n")
+                    job.returncode = 127
+                    job.seconds = 0.0
+                    pending.remove(job)
+                    ended.add(job.step.name)
+                    on_finish(job)
+                    continue
+                pending.remove(job)
+                running.append(job)
+                in_use += job.step.threads
+            time.sleep(0.5)
+            for job in [job for job in running if job.poll()]:
+                running.remove(job)
+                ended.add(job.step.name)
+                on_finish(job)
+    finally:
+        for job in running:
+            job.stop()
+
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("steps", nargs="*", help="run only these steps and known misses")
+    parser.add_argument("--threads", type=int, default=os.cpu_count() or 1,
+                        help="cores that the steps running together may take")
+    args = parser.parse_args()
+
     LOGS.mkdir(parents=True, exist_ok=True)
-    only = set(sys.argv[1:])
+    only = set(args.steps)
+    steps = [Job(step, LOGS / (step.name.replace(" ", "_") + ".log"))
+             for step in STEPS if not only or step.name in only]
+    misses = [Job(Step(name, MISS_THREADS, MISS_SECONDS, (), command),
+                  LOGS / (name.split(" (")[0].replace(" ", "_") + ".log"))
+              for name, command in KNOWN_MISSES if not only or name in only]
+
+    # Lines are printed in the order of the lists, each as soon as it and
+    # every step above it have ended.
     passed = 0
     failed = []
-    for name, command in STEPS:
-        if only and name not in only:
-            continue
-        log = LOGS / (name.replace(" ", "_") + ".log")
-        start = time.time()
-        with open(log, "w") as handle:
-            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
-        text = log.read_text(errors="replace")
-        ok = result.returncode == 0 and verdict_ok(name, text)
-        seconds = time.time() - start
-        print(f"{'PASS' if ok else 'FAIL'}  {name:34s} {seconds:7.1f} s  ({command})", flush=True)
+    lines = steps + misses
+    shown = 0
+
+    def report(job):
+        nonlocal passed
+        step = job.step
+        if job in misses:
+            state = "still fails" if job.returncode else "now passes, so its listing must be removed"
+            print(f"MISS  {step.name:34s} {state}  ({step.command})", flush=True)
+            return
+        text = job.log.read_text(errors="replace")
+        ok = job.returncode == 0 and verdict_ok(step.name, text)
+        print(f"{'PASS' if ok else 'FAIL'}  {step.name:34s} {job.seconds:7.1f} s  ({step.command})", flush=True)
         if ok:
             passed += 1
         else:
-            failed.append(name)
+            failed.append(step.name)
             print("\n".join(text.splitlines()[-25:]), flush=True)
-    for name, command in KNOWN_MISSES:
-        if only and name not in only:
-            continue
-        log = LOGS / (name.split(" (")[0].replace(" ", "_") + ".log")
-        with open(log, "w") as handle:
-            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
-        state = "still fails" if result.returncode else "now passes, so its listing must be removed"
-        print(f"MISS  {name:34s} {state}  ({command})", flush=True)
+
+    def on_finish(_):
+        nonlocal shown
+        while shown < len(lines) and lines[shown].returncode is not None:
+            report(lines[shown])
+            shown += 1
+
+    run_jobs(lines, max(1, args.threads), on_finish)
     print(f"{passed} passed, {len(failed)} failed")
     return 1 if failed or passed == 0 else 0
 
