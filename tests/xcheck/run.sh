@@ -20,8 +20,8 @@ cells="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13
 srams="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
-lane_rtl="$root/rtl/echidna_clock_gate.sv $root/rtl/echidna_sram_512x32.sv $root/rtl/echidna_sbox_ti.sv
-          $root/rtl/echidna_lane_datapath.sv $root/rtl/echidna_lane.sv"
+lane_rtl="$top_rtl/echidna_clock_gate.sv $top_rtl/echidna_sram_512x32.sv $top_rtl/echidna_sbox_ti.sv
+          $top_rtl/echidna_lane_datapath.sv $top_rtl/echidna_lane.sv"
 
 for file in $cells $srams $lane_rtl "$netlist"; do
     [ -s "$file" ] || { echo "XCHECK FAIL: missing input $file"; exit 1; }
