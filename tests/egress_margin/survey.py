@@ -71,7 +71,20 @@ def main():
     parser.add_argument("--fault-tests", required=True, help="tests copy that holds the fault benches")
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--run-args", action="append", default=[], metavar="RUN=PLUSARGS",
+                        help="plusargs in place of a project run's own, for a release whose directed cases "
+                             "need other timing")
     args = parser.parse_args()
+
+    # Runs given other plusargs
+    names = {name for _, runs in PROJECT_TESTS for name, _, _ in runs}
+    replaced = {}
+    for item in args.run_args:
+        name, _, plusargs = item.partition("=")
+        if name not in names:
+            print(f"survey: FAIL: no project run named {name!r}")
+            return 1
+        replaced[name] = plusargs
 
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -100,6 +113,9 @@ def main():
     for folder, runs in PROJECT_TESTS:
         binary = build / folder / "obj" / "bench"
         for name, plusargs, forced in runs:
+            if name in replaced:
+                plusargs = replaced[name]
+                print(f"{name}: run with {plusargs}")
             tag = re.sub(r"\W+", "_", name)
             jobs.append((name, f"{binary} +seed=1 {plusargs}", build / f"{tag}.log", forced))
     missing = [job[0] for job in builds if not (build / job[0] / "obj" / "bench").exists()]

@@ -69,6 +69,99 @@ module echidna_ce_rate_tb;
       first_take = u_env.cycle;
 
   // ==========================================================================
+  // Input gaps
+  // ==========================================================================
+
+  // With input_gaps the last beat of units 1 to input_gaps is held back, so
+  // the lanes wait without a block at each of those unit boundaries. Lanes 0
+  // to 3 take turns as the lane whose gap is set, and the set gap steps from
+  // gap_min to gap_max cycles. A lane's gap counts the cycles with in_valid
+  // low after its last block of a unit.
+  int input_gaps = 0;
+  int gap_min = 32;
+  int gap_max = 36;
+
+  // Cycles from the release of a held last beat to in_valid of lane 0, four
+  // more for each later lane, once the lanes have taken the unit before. The
+  // beat is released by this figure, and a set gap that comes out otherwise
+  // is an error, which also catches a change of the dispatch latency.
+  localparam int RELEASE_TO_VALID = 12;
+
+  int     lane_takes [4];
+  longint last_take [4];
+  int     idle [4];
+  bit     gap_open [4];
+  int     lane_gap [4][$];
+  bit     gaps_done = 1'b0;
+
+  initial
+    for (int i = 0; i < 4; i++) begin
+      lane_takes[i] = 0;
+      last_take[i] = -1;
+      idle[i] = 0;
+      gap_open[i] = 1'b0;
+    end
+
+  always @(posedge clk) begin
+    if (rst_n && first_take >= 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (dut.lane_in_valid[i] === 1'b1) begin
+          if (gap_open[i])
+            lane_gap[i].push_back(idle[i]);
+          gap_open[i] = 1'b0;
+          idle[i] = 0;
+        end else begin
+          idle[i]++;
+        end
+        if (dut.lane_in_valid[i] === 1'b1 && dut.lane_in_ready[i] === 1'b1) begin
+          lane_takes[i]++;
+          last_take[i] = u_env.cycle;
+          gap_open[i] = lane_takes[i] % 64 == 0;
+        end
+      end
+    end
+  end
+
+  // Id of the first unit of the stream
+  int first_id = 0;
+
+  task automatic hold_inputs();
+    int     lane;
+    int     gap;
+    longint free_at;
+    bit     seen;
+
+    /* verilator unroll_disable */
+    for (int u = 1; u <= input_gaps; u++) begin
+      lane = (u - 1) % 4;
+      gap = gap_min + (u - 1) % (gap_max - gap_min + 1);
+      while (u_env.sending == null || u_env.sending.id != first_id + u || u_env.send_beat < 512)
+        u_env.wait_cycles(1);
+      u_env.valid_percent = 0;
+      while (lane_takes[lane] < 64 * u)
+        u_env.wait_cycles(1);
+      free_at = last_take[lane] + gap + 1 - RELEASE_TO_VALID - 4 * lane;
+      while (u_env.cycle < free_at)
+        u_env.wait_cycles(1);
+      u_env.valid_percent = 100;
+
+      seen = 1'b0;
+      while (!seen) begin
+        u_env.wait_cycles(1);
+        seen = 1'b1;
+        for (int i = 0; i < 4; i++)
+          seen &= lane_gap[i].size() >= u;
+      end
+      u_env.note($sformatf("input gap before unit %0d: lanes 0 to 3 wait %0d, %0d, %0d and %0d cycles", u,
+                           lane_gap[0][u - 1], lane_gap[1][u - 1], lane_gap[2][u - 1], lane_gap[3][u - 1]));
+      if (lane_gap[lane][u - 1] != gap)
+        u_env.report($sformatf("input gap before unit %0d: lane %0d waits %0d cycles, set to %0d", u, lane,
+                               lane_gap[lane][u - 1], gap));
+    end
+    gaps_done = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Stream with a load in the second unit
   // ==========================================================================
 
@@ -83,6 +176,12 @@ module echidna_ce_rate_tb;
     string  suffix;
 
     first = u_env.done_units.size();
+    first_id = u_env.next_unit_id;
+    gaps_done = input_gaps == 0;
+    if (input_gaps > 0)
+      fork
+        hold_inputs();
+      join_none
     /* verilator unroll_disable */
     for (int n = 0; n < units; n++)
       u_env.send_unit(4'(1 + n % 2), 1'(n % 2));
@@ -114,8 +213,12 @@ module echidna_ce_rate_tb;
       if (u_env.sending == null)
         u_env.report("host input ran out before K1_VALID was read back");
     end
+    while (!gaps_done)
+      u_env.wait_cycles(1);
     mark = u_env.cycle;
     reference = with_load ? "K1_VALID read back" : "no load";
+    if (input_gaps > 0)
+      reference = {reference, ", last input gap"};
     u_env.note($sformatf("reference cycle %0d (%s)", mark, reference));
     u_env.wait_idle();
 
@@ -158,7 +261,15 @@ module echidna_ce_rate_tb;
     void'($value$plusargs("expect_period=%d", expect_period));
     void'($value$plusargs("loads=%d", loads));
     void'($value$plusargs("load_gap=%d", load_gap));
-    u_env.watchdog_ns = 600000.0;
+    void'($value$plusargs("input_gaps=%d", input_gaps));
+    void'($value$plusargs("gap_min=%d", gap_min));
+    void'($value$plusargs("gap_max=%d", gap_max));
+    u_env.watchdog_ns = 60000.0 * (units > 10 ? units : 10);
+    if (input_gaps >= units || gap_max < gap_min) begin
+      u_env.report($sformatf("input gaps %0d from %0d to %0d cycles do not fit %0d units", input_gaps, gap_min,
+                             gap_max, units));
+      u_env.finish();
+    end
     u_env.start_up();
     u_env.prepare_context(1);
     u_env.prepare_context(2);
