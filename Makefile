@@ -31,6 +31,9 @@ include flow/handoff/handoff.mk
 include flow/kit/kit.mk
 include eco/eco.mk
 include eco/egress.mk
+include eco/rate_lane.mk
+include eco/rate_top.mk
+include eco/rate_tests.mk
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -119,19 +122,23 @@ egress-margin-survey: $(EGRESS)/rtl/done
 # ------------------------------------------------------------------------------
 
 # Both levels rebuilt to GDS from the committed files, the updated kit, both
-# kit-update ECOs and the egress ECO of the top, the project's own checks on
-# every layout and the egress margin checks, then five whole sign-off runs
-# one after the other: the frozen lane and top, the post-ECO lane and top,
-# whose levels checks read the lane's runs, and the top after the egress
-# ECO. It runs outside CI. Every step runs even when an earlier one fails,
+# kit-update ECOs, the egress ECO of the top and the rate ECO of the lane
+# with the top on the new lane, the project's own checks on every layout,
+# the egress margin checks and the rate tests of release 1.3, then seven
+# whole sign-off runs one after the other: the frozen lane and top, the
+# post-ECO lane and top, whose levels checks read the lane's runs, the top
+# after the egress ECO, and the lane and top of release 1.3. It runs outside
+# CI, and so do the sweeps of K1 load times (make rate-sweeps). Every step runs even when an earlier one fails,
 # and the target fails at the end if any did. SIGNOFF_ARGS goes to every run
 # (--record after a change that moves the main figures).
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat \
-                 egress-checks egress-flat egress-margin egress-margin-survey
-SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_ce_egress_eco
+                 egress-checks egress-flat egress-margin egress-margin-survey \
+                 slot-model rate-lane-checks rate-top-checks rate-top-flat rate-tests rate-margin mask-bytes
+SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_ce_egress_eco \
+                 echidna_lane_rate_eco echidna_ce_rate_eco
 
-signoff: lane ce lane-eco ce-eco egress-synth egress-eco
+signoff: lane ce lane-eco ce-eco egress-synth egress-eco rate-lane-synth rate-lane-eco rate-top-synth rate-top-eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	sh tests/xcheck/run.sh || failed="$$failed xcheck"; \

@@ -1175,6 +1175,72 @@ updated kit, the ports, pin shapes, pin order, outline and macro
 placement of release 1.1. The ECO's figures are given in the README and in
 ``runs/``.
 
+11.6 Functional ECO of the lane admission
+-----------------------------------------
+
+Release 1.3 changes the lane's admission (Sections 3.2 and 3.2.1) on the
+released lane, the database of its kit-update ECO. The RTL change is a
+patch in ``eco/`` that ``make`` applies to a copy of the frozen RTL, after
+the egress patch for the top's copy, and the copy of the lane is
+synthesized with the frozen settings as the reference of the equivalence
+check. The patch adds 35 registers and one clock gate, listed below with
+the logic that the ECO adds beside them.
+
+=============================  ==========  =============================================
+Registers                      Flip-flops  Logic added
+=============================  ==========  =============================================
+``spare``                      32          its gate ``u_spare_gate`` and the gate's
+                                           enable
+``spare_count``                3           the count, cleared by a take
+``split`` bits 0 to 39         none        the take input, the spares behind the new
+                                           byte or in its place
+``split_count`` bits 0 to 2    none        the take value, the spare count plus the
+                                           new byte
+``u_split_gate``               none        the new enable, a take or a byte while the
+                                           register is not full
+=============================  ==========  =============================================
+
+The script takes the database and runs the steps below.
+
+1. Fill is removed, and the new cells are created and joined to the frozen
+   netlist's registers by name. Each spare flop is placed beside the split
+   bit that it loads on a take, and the select nets reach both bands of the
+   split register through buffers of their own, so that the frozen nets keep
+   their loads.
+2. The middle channel between the datapath regions is full beside the split
+   register's gate, so the spare gate is placed where the channel opens into
+   the upper band, about 480 um above it. Its clock is taken through a leaf
+   buffer of its own from the net that feeds the gates' leaf buffers,
+   because a load on the split gate's leaf delayed that leaf alone and put
+   39 scan inputs of the datapaths under zero hold. A buffer beside the gate
+   drives one buffer for each band and buf_8 leaves. The branch is shorter
+   than the split gate's, and delay cells are banned, so buf_1 stages in
+   front of each band's buffer bring the spares within 0.1 ns of the tree's
+   mean arrival, 5 stages for the lower band and 12 for the upper one. The
+   global routes read the lower branch 0.6 ns early, so the stages are set
+   again on the extracted wires.
+3. The new flops enter chains 3 and 4, which end at the lane's own ports,
+   ahead of the nearest chain flop in their band, and the chains then hold
+   1,006 and 997 flops.
+4. The new cells are legalized with every other cell held, and the new and
+   changed nets are routed incrementally.
+5. On the extracted wires, slew, load and setup are repaired as in Section
+   11.4, and hold is padded in functional mode without margin, because
+   release 1.2 leaves scan inputs of the datapaths within 50 ps of zero,
+   which the ECO does not touch.
+6. Fill follows, and the database, DEF, netlist, SPEF, GDS and the lane's
+   views are written.
+
+The top of release 1.3 is release 1.2's top after the egress ECO, timed
+with the new lane's views. Its ECO script repairs only where setup, hold,
+slew, load or fanout at either corner calls for it, and no check called
+for a change, so its cells, DEF and netlist are those of release 1.2 and
+only the lane inside its GDS is new. Flat timing reads the new lane's
+routed netlist and parasitics. The sign-off configurations of release 1.3
+keep the locked limits, the updated kit, and the ports, pin shapes, pin
+order and outline of release 1.2. The figures are given in the README and
+in ``runs/``.
+
 12 Stated limits
 ================
 
@@ -1216,38 +1282,17 @@ The design has the following known limits and weaknesses:
 * The mask generators are linear, because each is a xoroshiro-style state
   with an XOR output. The masks are only as unpredictable as the seed
   words, and the engine does not enforce a reseed rate.
-* A lane has no spare admission time, and after K1 loads under full-rate
-  input the engine can keep 15,513 bits per 1,000 cycles (2,111 to 2,113
-  cycles a unit) after one load and 15,061 (2,174 to 2,178 cycles) after
-  two, in place of 16,000, until its input pauses. A slot is
-  offered once in five cycles and is free again exactly 160 cycles after
-  its take, and the split register is full 32 cycles after the last take.
-  With blocks waiting in its link, a lane takes the first free slot offered
-  once the split register is full. From five free slots the takes come 32
-  cycles apart and each reuses the slot freed in that cycle, since 32
-  cycles move the turn by two of five slots. While a K1 load writes its
-  round keys, for about 330 cycles, each lane keeps one free slot empty for
-  the writes, so a streaming lane runs on four slots and has two free slots
-  when the load ends. Its takes can then settle into a cycle of 165, 170 or
-  180 cycles for five blocks. Every take in such a cycle already comes at
-  the first cycle that the split register and the slots allow, so the lane
-  cannot catch up, and the cycle repeats while blocks wait in its link. A
-  pause of 160 cycles without a take frees all five slots and restores the
-  32-cycle pattern, which was not run at the top level. These are the
-  settled patterns of a model of the slot
-  control (``python3 -m model.slot_pattern``) over 20,000 random slot
-  states, which ``model/test_slot_pattern.py`` checks. Because the blocks
-  are read in order,
-  the other lanes wait for the slow one, and the engine moves four blocks
-  in each of its periods of 33, 34 or 36 cycles. Legal traffic reaches the
-  33 and 34-cycle patterns. Over 1,668 start times of one K1 load, 0 to
-  5,000 cycles after the first block and 3 cycles apart, 46 left one lane
-  in the 33-cycle pattern, and the rest left every lane at 32 cycles. Over
-  1,525 pairs of loads, the first started 0 to 3,000 cycles after the first
-  block and the second 0 to 600 cycles after the first was read back as
-  valid, 552 left a lane at 33 cycles and one at 34. The 36-cycle pattern
-  was not seen, and 496 triples of loads left no lane slower than 33.
-  ``tests/rate_after_load/run.sh +load_at=1857`` and ``+load_at=1900
-  +loads=2 +load_gap=325`` run the 33 and 34-cycle states. Both fail their
-  limit of 2,068 cycles a unit and are listed as known misses of
-  continuous integration.
+* The lane's admission still drops mask bytes while all five slots are
+  busy, and its rate rests on the spare register (Section 3.2.1). The
+  recovery bound of 160 cycles after a disturbance comes from a model of
+  the slot control over every reachable state, not from a proof on the
+  RTL. The model's slot timing (a turn once in five cycles, free again 160
+  cycles after the take) is the one that the lane testbench and the
+  mask-byte test predict every accept edge from, and both pass. At the top
+  level, 1,668 single K1 loads, 1,525 pairs and 496 triples under
+  full-rate input left no unit slower than 2,052 cycles after the lanes had
+  settled, 15,996 to 16,005 bits per 1,000 cycles, where release 1.2 kept a
+  lane at 165 or 170 cycles for five blocks after some of them. Units
+  that overlap a K1 load's expansion are not held to that limit, because
+  the rate is specified with keys loaded, and one took 2,088 cycles in the
+  run with input gaps.

@@ -38,6 +38,7 @@ FAULT_ORDER = "egress order fault at the top"
 FAULT_DROP = "dropped lane result at the top"
 EGRESS_FAULTS = "egress faults of release 1.2"
 EGRESS_FAULT_BUILD = "build/ci/egress_fault"
+RATE_COPIES = "copies of release 1.3"
 
 STEPS = [
     Step("model", 1, 55, (), "python3 -m pytest -q model"),
@@ -82,16 +83,31 @@ STEPS = [
     # patched RTL copy that the egress step makes first.
     Step("egress margin of release 1.2", 8, 45, (EGRESS_FAULTS,), "make egress-rtl && make egress-margin"),
     Step("egress margin over the top runs", 8, 100, (EGRESS_FAULTS,), "make egress-margin-survey"),
+
+    # Release 1.3: the sign-off benches of the lane and the top on the copies
+    # with the admission patch, the lane's with its bench patch, the rate
+    # after K1 loads and input gaps, and the lane's mask bytes. The copies
+    # are made once, before the steps that read them.
+    Step(RATE_COPIES, 1, 5, (), "make rate-lane-rtl rate-lane-bench rate-top-rtl"),
+    Step("signoff lane bench of release 1.3", 4, 340, (RATE_COPIES,),
+         f"signoff run signoff/echidna_lane_rate_eco.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane_rate"),
+    Step("signoff top bench of release 1.3", 8, 450, (RATE_COPIES,),
+         f"signoff run signoff/echidna_ce_rate_eco.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce_rate"),
+    Step("rate after K1 loads of release 1.3", 4, 100, (RATE_COPIES, EGRESS_FAULTS), "make rate-tests"),
+    Step("mask bytes of release 1.3", 4, 120, (RATE_COPIES,), "make mask-bytes"),
 ]
 
 
 # Tests that fail on the present design and stay in as listed misses. Each runs,
 # and its result is printed, but it does not fail the integration run.
+# The extra_last case of the egress fault test, at its own K1 load time, no
+# longer reaches its condition on release 1.3, whose lanes are not a turn
+# late there. It passes there with the load 1,794 cycles after the first
+# block (make rate-top-fault-cases).
 KNOWN_MISSES = [
-    ("rate in the slower slot pattern",
-     "BUILD_DIR=build/ci/rate_slow_pattern sh tests/rate_after_load/run.sh +load_at=1857"),
-    ("rate after two loads",
-     "BUILD_DIR=build/ci/rate_two_loads sh tests/rate_after_load/run.sh +load_at=1900 +loads=2 +load_gap=325"),
+    ("egress extra_last case on release 1.3",
+     "RTL_DIR=build/eco/echidna_ce_rate/rtl BUILD_DIR=build/ci/extra_last_rate "
+     "sh tests/egress_fault/run.sh +case=extra_last", (RATE_COPIES,)),
 ]
 MISS_THREADS = 4
 MISS_SECONDS = 40
@@ -202,9 +218,9 @@ def main():
     only = set(args.steps)
     steps = [Job(step, LOGS / (step.name.replace(" ", "_") + ".log"))
              for step in STEPS if not only or step.name in only]
-    misses = [Job(Step(name, MISS_THREADS, MISS_SECONDS, (), command),
+    misses = [Job(Step(name, MISS_THREADS, MISS_SECONDS, after, command),
                   LOGS / (name.split(" (")[0].replace(" ", "_") + ".log"))
-              for name, command in KNOWN_MISSES if not only or name in only]
+              for name, command, after in KNOWN_MISSES if not only or name in only]
 
     # Lines are printed in the order of the lists, each as soon as it and
     # every step above it have ended.
