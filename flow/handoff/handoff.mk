@@ -28,14 +28,24 @@ HANDOFF_KIT_egress   := updated kit
 HANDOFF_NAME_egress  := egress ECO
 HANDOFF_FINAL_egress := build/eco/echidna_ce_egress/final
 
+# The rate ECO of release 1.3 changes the lane, and its top is release
+# 1.2's on the new lane, each in a folder of its own.
+HANDOFF_BUILD_rate   ?= build/eco
+HANDOFF_CELLS_rate   ?= build/kit/lib
+HANDOFF_KIT_rate     := updated kit
+HANDOFF_NAME_rate    := rate ECO
+HANDOFF_FINAL_rate    = build/eco/$(handoff_level)_rate/final
+HANDOFF_VIEWS_rate   := build/eco/echidna_lane_rate/views
+
 HANDOFF_SRAMS_echidna_lane = $(LANE_SRAM)
 HANDOFF_SRAMS_echidna_ce   = $(basename $(notdir $(CE_SRAM_LEFS)))
 
-.PHONY: handoff handoff-eco handoff-egress
+.PHONY: handoff handoff-eco handoff-egress handoff-rate
 
 handoff:     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/frozen/$(level)/MANIFEST.txt)
 handoff-eco: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/eco/$(level)/MANIFEST.txt)
 handoff-egress: $(HANDOFF_ROOT)/egress/echidna_ce/MANIFEST.txt
+handoff-rate: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/rate/$(level)/MANIFEST.txt)
 
 # ------------------------------------------------------------------------------
 # Names within a level's recipe, whose stem is STATE/LEVEL
@@ -44,7 +54,7 @@ handoff-egress: $(HANDOFF_ROOT)/egress/echidna_ce/MANIFEST.txt
 handoff_state  = $(word 1,$(subst /, ,$*))
 handoff_level  = $(word 2,$(subst /, ,$*))
 handoff_final  = $(or $(HANDOFF_FINAL_$(handoff_state)),$(HANDOFF_BUILD_$(handoff_state))/$(handoff_level)/final)
-handoff_views  = $(HANDOFF_BUILD_$(handoff_state))/echidna_lane/views
+handoff_views  = $(or $(HANDOFF_VIEWS_$(handoff_state)),$(HANDOFF_BUILD_$(handoff_state))/echidna_lane/views)
 handoff_cells  = $(HANDOFF_CELLS_$(handoff_state))
 handoff_work   = $(HANDOFF_ROOT)/$(handoff_state)/work/$(handoff_level)
 handoff_out    = $(HANDOFF_ROOT)/$*/$(handoff_level)
