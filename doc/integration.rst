@@ -188,11 +188,16 @@ post-ECO    ``make handoff-eco``     ``build/eco``                        update
                                                                           ``build/kit/lib``
 egress ECO  ``make handoff-egress``  ``build/eco/echidna_ce_egress``,     updated kit, as post-ECO
                                      the lane's views from ``build/eco``
+rate ECO    ``make handoff-rate``    ``build/eco/echidna_lane_rate``,     updated kit, as post-ECO
+                                     ``build/eco/echidna_ce_rate``
 ==========  =======================  ===================================  ==============================
 
-The views go to ``build/handoff/frozen``, ``build/handoff/eco`` and
-``build/handoff/egress``. Release 1.2 is the egress ECO state of the top
-with the post-ECO state of the lane, whose views it reuses unchanged. The
+The views go to ``build/handoff/frozen``, ``build/handoff/eco``,
+``build/handoff/egress`` and ``build/handoff/rate``. Release 1.3 is the rate
+ECO state of both levels. Its top has the cells, DEF and netlist of release
+1.2's top after the egress ECO, and its GDS, Liberty and SPEF hold the new
+lane. Release 1.2 was the egress ECO state of the top with the post-ECO
+state of the lane. The
 updated kit is derived from the installed one by ``flow/kit/kit_update.py``,
 and the cells that it bans are committed in ``flow/kit/banned_cells.txt``.
 The post-ECO views read the updated kit's cell Liberty and the post-ECO
@@ -253,11 +258,27 @@ The chip's security controller should therefore treat an ``alarm`` pulse
 with ``STATUS[3]`` set as a failed engine and reset the core, after which
 the keys must be loaded again after 20 new seed words.
 
-10 Open items
+10 Changes in release 1.3
+=========================
+
+Release 1.3 changes only the lane's admission, by a functional ECO of the
+released lane. A lane keeps up to four spare mask bytes while its split
+register is full, so that a block that waits for its slot's turn loses no
+mask time, and every lane is back at five blocks in 160 cycles within 160
+cycles of a K1 load, an input gap or a reset (ECHIDNA-CE Interface
+Specification, Sections 11.2 and 13). Ports, pin shapes, pin order,
+outline, macro placement, register addresses and every rule of the host,
+key, seed and ring ports are those of release 1.2, and the top's layout is
+unchanged. A host that streams data while it changes a context's data key
+now keeps the full rate after the load. Two lane handshakes can now come 28
+cycles apart, so a receiver of the lane's results must take each within 28
+cycles, which the egress does in the result's own cycle.
+
+11 Open items
 =============
 
-Release 1.2 passes sign-off at both levels, the post-ECO lane and the top
-after the egress ECO. The following items are open:
+Release 1.3 passes sign-off at both levels, the lane and the top after the
+rate ECO. The following items are open:
 
 * In the sign-off runs of the frozen top and of the kit-update top, whose
   RTL is frozen, the testbench catches 25 of 30 drawn mutants against a bar
@@ -268,13 +289,10 @@ after the egress ECO. The following items are open:
   In particular a fault in a lane's key SRAM read or in the parts that both
   datapaths share is not detected, the masked S-box is not first-order
   secure under its mask budget, and the mask generators are linear.
-* After a K1 load under full-rate host input, a lane can keep a slower slot
-  pattern, and the engine then moves 15,513 bits per 1,000 cycles after one
-  load and 15,061 after two, in place of 16,000, until a pause of the host
-  input leaves the lanes without blocks
-  (ECHIDNA-CE Block Specification, Section 12). In the model of the slot
-  control 160 cycles without a block restore the full rate, which was not
-  run at the top level.
+* The recovery bound of 160 cycles after a disturbance rests on a model of
+  the lane's slot control over every reachable state and on top-level
+  sweeps of K1 load times, not on a proof on the RTL (ECHIDNA-CE Block
+  Specification, Section 12).
 
 An egress fault under legal traffic cannot occur. A lane's result arrives
 at least 4 cycles after the previous result of that lane has been freed,
