@@ -220,6 +220,26 @@ before any hold repair.
      - 0
      - 778,100
      - ``eco_r02_path_repair.rst``
+   * - rate-lane-r01
+     - rate patch, updated kit
+     - rate ECO, flow's timing
+     - +0.014 (flow)
+     - 0.000
+     - not read
+     - not kept
+     - 0
+     - not read
+     - ``eco_r04_rate.rst``
+   * - rate-lane-r02
+     - rate patch, updated kit
+     - rate ECO, whole sign-off
+     - +0.062
+     - 0.000
+     - +0.012
+     - not kept
+     - 0
+     - 783,010
+     - ``eco_r04_rate.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
@@ -232,7 +252,9 @@ Runs lane-r14 and lane-r15 were trials, and lane-r15's figures are the
 flow's on the sign-off extraction. lane-r18 is lane-r17 rebuilt from later
 commits, with the same DEF. lane-eco is the kit-update ECO of lane-r18,
 signed off with the updated kit, and lane-eco-r02 the same ECO followed by
-the path repair on the extracted wires.
+the path repair on the extracted wires. rate-lane-r01 and rate-lane-r02
+are the functional ECO of release 1.3 on lane-eco-r02, with the patched
+RTL.
 
 The synthesis counts of both RTL revisions are in ``lane_synthesis.rst``,
 and the checks of the gate that were made to fail are in
@@ -499,6 +521,16 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 570,304
      - ``eco_r03_egress.rst``
+   * - rate-top-r01
+     - both patches, updated kit
+     - egress-r04 timed on rate-lane-r02, whole sign-off
+     - see record
+     - 0.000
+     - see record
+     - not kept
+     - 0
+     - see record
+     - ``eco_r04_rate.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first
 preview of the kit update was read, with the flow's figures. ce-r14 is the
@@ -507,7 +539,9 @@ signed off with the updated kit. ce-eco-r02 is the top's ECO on the views of
 lane-eco-r02, with hold padded to the frozen top's margin. egress-r01 to
 egress-r04 are the functional ECO of release 1.2 on ce-eco-r02, with the
 patched RTL. egress-r01 and egress-r02 were read with the flow's own timing
-of both corners, and their area was not read.
+of both corners, and their area was not read. rate-top-r01 is the top of
+release 1.3, egress-r04's layout unchanged and timed with the views of
+rate-lane-r02.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
