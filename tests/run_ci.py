@@ -87,8 +87,9 @@ STEPS = [
     # Release 1.3: the sign-off benches of the lane and the top on the copies
     # with the admission patch, the lane's with its bench patch, the rate
     # after K1 loads and input gaps, and the lane's mask bytes. The copies
-    # are made once, before the steps that read them.
-    Step(RATE_COPIES, 1, 5, (), "make rate-lane-rtl rate-lane-bench rate-top-rtl"),
+    # and the updated kit, whose corners both configurations name, are made
+    # once, before the steps that read them.
+    Step(RATE_COPIES, 1, 5, (), "make kit-update rate-lane-rtl rate-lane-bench rate-top-rtl"),
     Step("signoff lane bench of release 1.3", 4, 340, (RATE_COPIES,),
          f"signoff run signoff/echidna_lane_rate_eco.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane_rate"),
     Step("signoff top bench of release 1.3", 8, 450, (RATE_COPIES,),
