@@ -179,3 +179,22 @@ mask-bytes: $(RATE_LANE)/rtl/done
 	grep -Eq '^COUNT bytes used twice +[1-9]' $(MASK_BYTES)/reuse.log
 	grep -q '^mask_bytes: FAIL$$' $(MASK_BYTES)/split_spare.log
 	grep -q '^ERROR .* no recent mask byte' $(MASK_BYTES)/split_spare.log
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The lane after the rate ECO with the cells that the ECO added and the
+# split register that the spares load marked
+.PHONY: rate-picture
+
+rate-picture: $(RATE_LANE)/final/final.gds
+	$(PYTHON) eco/added_cells.py --start $(LANE_ECO)/final/final.def --eco $(RATE_LANE)/final/final.def \
+		--out $(RATE_LANE)/final/added_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RATE_LANE)/final/final.def PICTURE_PNG=$(RATE_LANE)/final/marked.png \
+		PICTURE_WIDTH=480 PICTURE_AREA='0 0 776 2212' PICTURE_CELLS=$(RATE_LANE)/final/added_cells.txt \
+		timeout 600 openroad -gui -no_init eco/rate_picture.tcl > $(RATE_LANE)/final/marked.png.log 2>&1
+	grep -q '^marked [1-9][0-9]* cells$$' $(RATE_LANE)/final/marked.png.log
+	grep -q '^marked 256 split registers$$' $(RATE_LANE)/final/marked.png.log
+	test -s $(RATE_LANE)/final/marked.png
+	cp $(RATE_LANE)/final/marked.png runs/pictures/lane_rate.png
