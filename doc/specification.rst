@@ -528,8 +528,11 @@ blocks ahead of the late one each take a cycle more. A copy that frees it 3
 cycles late must show a margin of 1 and pass. A monitor bound into the
 egress reports the least margin of every run of the top-level testbench
 and of every top-level test, and fails on any overrun under legal traffic
-or on any margin below 4. The commands and figures are given in the tests'
-documentation.
+or on any margin below 4. On release 1.3 the same checks run with the
+directed run's K1 load at 1,875 cycles, where a lane is late enough to
+give the least margin of exactly 4, and the copy whose drain rests after
+every block leaves a margin of 2 there. The commands and figures are given
+in the tests' documentation.
 
 4.3 Shared masked round unit
 ----------------------------
