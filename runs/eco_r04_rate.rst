@@ -3,9 +3,9 @@
 ..  Functional ECO of the lane admission
 ..  ----------------------------------------------------------------------------
 
-======================================================================
-Runs rate-lane-r01 to rate-top-r02: functional ECO of the lane admission
-======================================================================
+========================================================================
+Runs rate-lane-r01 to rate-top-r01: functional ECO of the lane admission
+========================================================================
 
 Release 1.2 missed the engine rate after K1 loads under full-rate input
 (ECHIDNA-CE Design Review, R22). A lane's five slots and its split register
@@ -26,15 +26,16 @@ extended to hold the spares cycle by cycle and to visit every state that a
 lane reaches from reset when any take may be withheld in any cycle. The
 figures below are its output.
 
-==============  ===============  ===========================================  ==========
-Spare bytes     Reachable        Settled patterns (cycles for the takes)      Longest
-                states                                                        way in
-==============  ===============  ===========================================  ==========
-0 (1.2)         238,306          32, 33, 34 and 36 for one, 165 and 170 for  160 cycles
+==============  ===============  ============================================  ==========
+Spare bytes     Reachable        Settled patterns (cycles for the takes)       Longest
+                states                                                         way in
+==============  ===============  ============================================  ==========
+0 (1.2)         238,306          32, 33, 34 and 36 for one, 165 and 170 for    160 cycles
                                  five
-3               not kept         97 for three, 129 for four, 33 for one      not kept
-4 (1.3)         434,498          32 for one, 160 for five                    160 cycles
-==============  ===============  ===========================================  ==========
+3               363,120          32 for one and 160 for five, but also 33 for  262 cycles
+                                 one, 97 for three and 129 for four
+4 (1.3)         434,498          32 for one, 160 for five                      160 cycles
+==============  ===============  ============================================  ==========
 
 Four spares are the fewest that remove every slower pattern, since a take
 waits up to four cycles for a free slot's turn. With ``mask_valid`` also
