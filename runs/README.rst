@@ -232,7 +232,7 @@ before any hold repair.
      - ``eco_r04_rate.rst``
    * - rate-lane-r02
      - rate patch, updated kit
-     - rate ECO, whole sign-off
+     - rate ECO, clean ``make signoff``
      - +0.062
      - 0.000
      - +0.012
@@ -523,13 +523,13 @@ placed top without the lanes and the seven SRAMs.
      - ``eco_r03_egress.rst``
    * - rate-top-r01
      - both patches, updated kit
-     - egress-r04 timed on rate-lane-r02, whole sign-off
-     - see record
+     - egress-r04 timed on rate-lane-r02, clean ``make signoff``
+     - +0.850
      - 0.000
-     - see record
+     - +0.091
      - not kept
      - 0
-     - see record
+     - 570,304
      - ``eco_r04_rate.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first

@@ -160,9 +160,13 @@ a known miss of CI.
 5 Before and after
 ==================
 
-The table compares release 1.2's lane and top with those of release 1.3,
-from the whole sign-off runs of the working checkout. The figures of the
-clean ``make signoff`` are in the README.
+The table compares release 1.2's lane and top with those of release 1.3.
+The figures were first read in whole sign-off runs of the working checkout
+and then given again, to the last digit, by the clean ``make signoff`` that
+the README names, which recorded them in ``runs/signoff.csv``. There the
+lane of release 1.3 ended SIGNOFF PASS with 30 checks passed, and the top
+SIGNOFF OPEN with 30 passed and the frozen check open as a fault of the
+command (``signoff/pending``).
 
 =============================  ===============  ===============
 Figure                         Release 1.2      Release 1.3
