@@ -277,8 +277,11 @@ cycles, which the egress does in the result's own cycle.
 11 Open items
 =============
 
-Release 1.3 passes sign-off at both levels, the lane and the top after the
-rate ECO. The following items are open:
+The lane of release 1.3 passes sign-off. Its top passes every check of the
+sign-off command but the frozen check, which refuses to compare the top's
+layout with release 1.2's because the two are the same, and the project's
+check of its ports, pins and outline against release 1.2 stands in. The
+following items are open:
 
 * In the sign-off runs of the frozen top and of the kit-update top, whose
   RTL is frozen, the testbench catches 25 of 30 drawn mutants against a bar
