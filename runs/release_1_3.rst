@@ -20,7 +20,8 @@ listed below.
 Configuration                  Verdict   Failed or open
 =============================  ========  ============================================
 ``echidna_lane_rate_eco``      PASS      none, 31 checks passed, in 13 minutes
-``echidna_ce_rate_eco``        CE_VERDICT
+``echidna_ce_rate_eco``        FAIL      frozen, the fault of the command listed as
+                                         open; 31 checks passed, in 18 minutes
 =============================  ========  ============================================
 
 The last lines of each run are excerpted below.
@@ -36,12 +37,28 @@ The last lines of each run are excerpted below.
 
 .. code-block:: text
 
-CE_LINES
+   ERROR frozen       0 of 1 items passed, 8 s
+           error run: frozen.start is the final layout itself [open: tool: the check
+           refuses a start whose DEF equals the final one ...]
+   PASS  lvs          12 of 12 items passed, 846 s
+   PASS  mutants      2 of 2 items passed, 1081 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL echidna_ce_rate_eco (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
 
 2 What the release bars add
 ===========================
 
-RELEASE_TEXT
+Each release run passed every check that its whole run passed, with the
+same figures, and the record check passed against ``runs/signoff.csv``
+(40 items for the lane, 18 for the top). A release of over 10,000 cells
+leaves out the kit's extra DRC rules, which the configurations already do,
+and the runs say so in a note. The mutant check counts only the sign-off
+testbench, as in the whole runs, and caught 27 of 30 in the lane and 26 of
+30 at the top. The release bars allow no open item, so the top's frozen
+check, which the whole run listed as open from ``signoff/pending``, fails
+the release run. The top's levels check read the lane's report of the
+``make signoff`` run, whose verdict is SIGNOFF PASS.
 
 3 Open
 ======
