@@ -695,6 +695,11 @@ only to count its cells and is not placed in the engine.
 where ``mask_valid`` is high, as Section 11.2 counts them. ``mask_valid`` must stay high once it has risen,
 until the next reset.
 
+Release 2.0 changes only the internal sharing of the masked S-box, which
+reads 12 of its 14 fresh bits (ECHIDNA-CE Block Specification, Section
+3.2). Every port of the engine and of the lane keeps its function, timing,
+latency and rate.
+
 11.5 Key writes
 ---------------
 

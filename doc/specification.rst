@@ -122,9 +122,10 @@ xor rk(i))) in three shares. The input XOR, the linear layer L and the
 Feistel XOR act share by share, and tau is formed by ``SBOXES`` instances
 of ``echidna_sbox_ti``, one for each byte. The S-box is a three-share
 threshold implementation over a tower-field inversion with four register
-stages and 14 fresh random bits per cycle. The XOR of its output shares is
-the SM4 S-box of the XOR of its input shares, four clock edges after the
-input is presented.
+stages. It takes 14 fresh random bits per cycle and uses 12 of them, in
+stages 1 and 2, and the sharing of every stage is uniform (Section 3.2.2).
+The XOR of its output shares is the SM4 S-box of the XOR of its input
+shares, four clock edges after the input is presented.
 
 The cycle table of one block is given below. Edges are counted from the
 handshake cycle, whose closing edge is edge 1.
@@ -165,12 +166,15 @@ the enables of clock gates.
 
 Each block is split into three shares in the input register with two fresh
 128-bit masks, and stays masked until the output register. The 64-bit mask
-bus of a lane is budgeted every cycle as listed below.
+bus of a lane is budgeted every cycle as listed below, 56 bits to the
+S-boxes and 8 to the split register.
 
 =====================  ===============================================
 Bits of mask_data      Use
 =====================  ===============================================
-[14k+13:14k]           fresh bits of S-box k (k = 0 to 3), 56 bits
+[14k+7:14k]            stage 1 of S-box k (k = 0 to 3)
+[14k+11:14k+8]         stage 2 of S-box k
+[14k+13:14k+12]        unused
 [63:56]                shifted into the 256-bit split register
 =====================  ===============================================
 
@@ -199,10 +203,13 @@ Register               Bits    Use
 A block uses 32 bytes and at most 36 are held, so a lane takes blocks at
 least 28 cycles apart and refills in one 32-cycle block interval on
 average, which is what lets it sustain one block every 32 cycles. No mask
-bit is used twice within a datapath, because every byte enters ``split``
-once, directly or through ``spare``, and a block uses only bytes that
-entered after the previous block's. The duplicate datapath uses the same
-bits as the primary one, because the two must compute the same result.
+bit is used twice within a datapath. The S-box fields and the split byte
+are separate bits of every word, and in each cycle an S-box gives its
+stage 1 bits and its stage 2 bits to two different bytes. Every byte enters
+``split`` once, directly or through ``spare``, and a block uses only bytes
+that entered after the previous block's. The duplicate datapath uses the
+same bits as the primary one, because the two must compute the same
+result.
 
 Until the mask generator is seeded, ``mask_valid`` is low, the split
 register does not fill and the lane accepts no block. The first block after
@@ -249,6 +256,116 @@ A K1 load keeps one slot of every lane empty while its writes are pending.
 In the model, a slot kept empty for the whole of a 294 to 400-cycle
 expansion costs a lane two or three blocks, and nothing after the load
 ends.
+
+3.2.2 S-box sharing
+~~~~~~~~~~~~~~~~~~~
+
+The S-box inverts in the tower field of ``echidna_sbox_ti``, with GF(4)
+over W^2 + W + 1, GF(16) over Z^2 + Z + W and GF(256) over Y^2 + Y +
+(WZ + 1). The inverse of a is conj8(a) = a^16 times the inverse of its norm
+d = a^17 in GF(16), and the inverse of d is conj4(d) = d^4 times the inverse
+of its norm e = d^5 in GF(4), which is e^2. Stage 1 maps the input and
+computes d, stage 2 computes e, stage 3 the inverse v of d, and stage 4 the
+inverse w of a and the output map.
+
+Share i of every stage is computed from shares i+1 and i+2 (modulo 3) of
+the stage before, or is a copy of share i, and every stage ends in a
+register, so no cone sees all three shares. The registers are listed below
+with the function of share i for input share x[i]. The norms are split into
+quadratic and bilinear parts (``norm8_quad``, ``norm8_cross``,
+``norm4_quad``, ``norm4_cross``) whose shares sum to the norm, and
+g[j] = e[j]^2 is the GF(4) inverse taken share by share. Sums are XORs,
+products are taken in the tower field, and the fresh bits are those of the
+S-box's 14-bit ``fresh`` input.
+
+==================  =====  =======================================================  ==========
+Register            Bits   Share i                                                  Fresh bits
+==================  =====  =======================================================  ==========
+``stage1_a``        3 x 8  a[i] = A1 x[i], plus C1 in share 0                       none
+``stage1_d``        3 x 4  d[i] = norm8_quad(a[i+1]) + norm8_cross(a[i+1], a[i+2])  [7:0]
+                           + m[i]
+``stage2_a``        3 x 8  a[i], copied                                             none
+``stage2_d``        3 x 4  d[i], copied                                             none
+``stage2_e``        3 x 2  e[i] = norm4_quad(d[i+1]) + norm4_cross(d[i+1], d[i+2])  [11:8]
+                           + n[i]
+``stage3_a``        3 x 8  a[i], copied                                             none
+``stage3_inverse``  3 x 4  v[i] = conj4(d[i+1]) g[i+1] + conj4(d[i+1]) g[i+2]       none
+                           + conj4(d[i+2]) g[i+1] + c3(d[i+1], g[i+1])
+                           + c3(d[i+2], g[i+2])
+``stage4_out``      3 x 8  A2 w[i], plus C2 in share 0, where w[i] =                none
+                           conj8(a[i+1]) v[i+1] + conj8(a[i+1]) v[i+2]
+                           + conj8(a[i+2]) v[i+1] + c4(a[i+1], v[i+1])
+                           + c4(a[i+2], v[i+2])
+==================  =====  =======================================================  ==========
+
+The masks m = (r1, r2, r1 + r2) and n = (s1, s2, s1 + s2) give shares 0, 1
+and 2, with r1 = fresh[3:0], r2 = fresh[7:4], s1 = fresh[9:8] and
+s2 = fresh[11:10]. Bits fresh[13:12] are not used. Stages 3 and 4 take no
+fresh bits and keep their sharing uniform through the corrections listed
+below, where W is 0x2 in GF(4).
+
+=====================================  ============================================
+Correction                             Constant
+=====================================  ============================================
+c3(d, g) = conj4(d) (Z + W g)          Z = 0x4 in GF(16), which is not in GF(4)
+c4(a, v) = conj8(a) (Y + W v)          Y = 0x10 in GF(256), which is not in GF(16)
+=====================================  ============================================
+
+Every share adds the corrections of the two share indices that it reads, so
+each correction appears in two shares and cancels in the sum. The RTL
+gathers the products and corrections of share i, with b = conj4(d) and
+y = g in stage 3 or b = conj8(a) and y = v in stage 4, as
+b[i+1] (W^2 y[i+1] + y[i+2]) + b[i+2] (y[i+1] + W y[i+2]) + theta (b[i+1] + b[i+2]),
+which is the same function in about as many gates as release 1.3's
+products. The sharing is
+uniform stage by stage. In stage 1 the masks m refresh the whole sharing of
+d, so the joint sharing of a and d is uniform for each secret, and stage 2
+refreshes e in the same way with n. In stage 4, with the v shares held, the
+map from the conjugates of a[1] and a[2] to w[1] and w[2] is linear over
+GF(256). Because 1 + W + W^2 = 0, its determinant is Y (Y + v[0] + v[1] +
+v[2]), which is nonzero because Y lies outside GF(16), the field of the v
+shares. The map from the sharings of a and v to the sharing of w together
+with v[1] and v[2] is therefore one to one for every secret, and the w
+sharing alone is uniform. Stage 3 follows in the same way, with d and g in
+GF(16) and GF(4) and the constant Z. A constant correction alone leaves the
+map singular for some sharings of g and of v, which is why the W g and W v
+terms are needed.
+
+The exact computation of run sbox-leakage-2 (``python3 -m model.leakage
+--sharing 2.0``) confirms the sharing over all 256 secrets. The output
+sharing of every stage is uniform for every secret, stage 4 reaches each of
+its output sharings exactly 256 times over the uniform sharings of a and v,
+and the XOR of the output shares is the SM4 S-box for all 2^24 input
+sharings.
+
+3.2.3 Round inputs
+~~~~~~~~~~~~~~~~~~
+
+The S-box sharing is uniform only for a uniformly shared input. In a lane
+every round's S-box input is uniformly shared, whatever the sharing of the
+round keys, because of the split of the block. The input register takes
+{in_data xor m1 xor m2, m1, m2}, so shares 1 and 2 of the four state words
+are the 256 bits of m1 and m2. They are uniform, and independent of the key
+shares, which reach the lane from the shared round unit and never meet its
+mask bytes.
+
+The round acts share by share. Share s of the S-box input is share s of
+X(i+1) xor X(i+2) xor X(i+3) xor rk(i), and the output of tau depends only
+on these shares and on the fresh bits of the round. Share s of the new word
+X(i+4) is share s of X(i) xor L(tau(...)). Shares 1 and 2 of X(i) are
+uniform and independent of everything that the output of tau depends on,
+so shares 1 and 2 of X(i+1) to X(i+4) are again uniform and independent of
+the key shares. By induction the state is uniformly shared in every round,
+and so is the S-box input X(i+1) xor X(i+2) xor X(i+3) xor rk(i), as a
+whole 32-bit word for the four S-boxes together.
+
+The RTL of ``echidna_lane`` and ``echidna_lane_datapath`` has this form.
+The input register is written as above, share s of a round key is read from
+``u_key_sram<s>``, and the S-box word, the linear layer and the Feistel XOR
+of share s (``sbox_word``, ``feistel_word``) take share s alone. No share
+is refreshed between rounds. The derivation takes every mask bit as
+uniform and independent, which the mask generators do not give (Section
+12).
 
 3.3 Duplicate datapath
 ----------------------
@@ -575,6 +692,34 @@ K2, start of the load to K2 valid                   331
 T(0) must be ready within 1,000 cycles of the header when no other tweak is
 queued, and all these times are well inside the 2,048 cycles that a unit
 takes at full rate.
+
+The unit's S-box takes ``mask_data[13:0]`` of generator 4 with the split of
+bits of a lane (Section 3.2), bits [7:0] for stage 1 and [11:8] for stage 2,
+with [13:12] unused. Its registers advance only in phases 1 to 7 of a round,
+and the other 50 bits of a round cycle's word are not used.
+
+In the four load cycles of a T(0) request the whole mask word of the cycle
+goes to the split. Word w of the data unit number (w = 0 to 3, X0 first)
+enters the tweak state as {word xor mask_data[31:0] xor mask_data[63:32],
+mask_data[31:0], mask_data[63:32]}, with a new mask word in every cycle. The
+sequencer never runs a load and a round in the same cycle, so no register
+of the S-box takes a bit of a load word, and no mask bit is used both by the
+split and by the S-box. The S-box's stage 1 and stage 2 logic still sees
+bits [11:0] of a load word, which belong to share 1 of the number alone.
+Shares 1 and 2 of the tweak state are then uniform and independent of the
+K2 round key shares read from the tweak SRAMs, and the derivation of
+Section 3.2.3 gives a uniformly shared S-box input in every tweak round.
+
+Key expansion adds no mask. The key arrives in three shares on the key port
+(ECHIDNA-CE Interface Specification, Section 4.2), share s of the key state
+is share s of the load with FK added to share 0, and CK(i) is added to
+share 0 in each round. The key rounds have the form of Section 3.2.3 with
+the key state in place of the block state, so their S-box inputs are
+uniformly shared only if shares 1 and 2 of the load (words 5 to 12) are
+uniform and independent of the key. The key manager must ensure this with
+new shares for every load, and the unit does not check it. The S-box
+inputs of the lanes and of the tweak rounds do not rest on the sharing of
+the round keys.
 
 4.4 Mask generator
 ------------------
@@ -1266,18 +1411,28 @@ The design has the following known limits and weaknesses:
 * After an egress fault the engine stays failed until a core reset. Every
   later unit leaves as zero and no key can be loaded, so the chip's
   security controller must reset the core to resume service.
-* The masked S-box is not first-order secure under its mask budget. With 14
-  fresh bits per S-box per cycle not every stage output can be refreshed.
-  An exact first-order leakage computation over all 256 secrets, with
-  glitch-extended probes on one S-box with uniformly shared inputs, gives a
-  statistical distance between secrets of 0.071 (73/1024) in the cones of
-  stages 2 and 3, zero in stages 1 and 4, and 0.120 for pairs of output
-  shares (worst secret 0x75, which maps to zero ahead of the inversion).
-  The computation is ``python3 -m model.leakage``, and its run is recorded
-  in ``runs/sbox_leakage.rst``. The leak comes from stage 1, which
-  refreshes only the low two bits of shares 0 and 1. The state shares are
-  not refreshed between rounds, transitions between cycles are not
-  modelled, and the uniformity of the S-box is not proven.
+* The masked S-box is first-order secure in the model of run
+  sbox-leakage-2. That run computes the distribution of every
+  glitch-extended probe exactly, over all 256 secrets with the input
+  uniformly shared, for the cones of every register bit and word of stages
+  1 to 4 and for pairs of output shares. The statistical distance between
+  secrets is 0 in every probe class.
+  For comparison, release 1.3's sharing gave 73/1024 in the cones of stages
+  2 and 3 and 126017/1048576 for pairs of output shares, worst secret 0x75
+  (run sbox-leakage-1). The model holds one S-box in one cycle. It leaves
+  out transitions between cycles, in which each S-box register holds one
+  byte after another, a whole round at full width with its four S-boxes,
+  state and key shares, and coupling between neighbouring wires. It takes
+  every fresh bit as uniform and independent, which the linear mask
+  generators do not give, because each emits 64 bits a cycle from a 128-bit
+  state. The uniformity of the round inputs (Section 3.2.3) rests on the
+  same assumption, and in the key expansion on the key manager's shares
+  (Section 4.3). The model also leaves out the two places that unmask, a
+  lane's result and the shared round unit's T(0), where one cone takes all
+  three shares of a state behind a registered select (``unmask`` and
+  ``respond_pending``). A glitch-extended probe there would see the state
+  of a slot or the tweak state unmasked, and only the gates that synthesis
+  builds keep the shares apart while the select is low.
 * Only the S-box bench of ``tests/leakage``, which compares the S-box's
   registers with the share model cycle by cycle, and the mask generator
   test check the masking. The functional tests, the equivalence check and
