@@ -37,6 +37,7 @@ include eco/egress.mk
 include eco/rate_lane.mk
 include eco/rate_top.mk
 include eco/rate_tests.mk
+include eco/sbox.mk
 
 # ------------------------------------------------------------------------------
 # Project checks

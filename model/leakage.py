@@ -1058,6 +1058,7 @@ def main(argv=None):
     parser.add_argument("--sharing", default="1.3", choices=sorted(SHARINGS),
                         help="release whose S-box sharing is modelled")
     parser.add_argument("--trace", help="check a bench trace of the RTL against the share functions")
+    parser.add_argument("--expect", help="file of report lines that the result must contain, in order")
     args = parser.parse_args(argv)
     model = ShareModel(sharing=sharing(args.sharing))
 
@@ -1085,8 +1086,35 @@ def main(argv=None):
     analysis = Analysis(model, jobs=args.jobs)
     analysis.stages()
     results = analysis.run(probe_classes(sharing=model.sharing))
-    print(report(analysis, results, time.time() - start, mismatches))
+    text = report(analysis, results, time.time() - start, mismatches)
+    print(text)
+    if args.expect:
+        with open(args.expect) as handle:
+            missing = expected_lines(text, handle.read())
+        for line in missing:
+            print(f"expected, not found: {line}")
+        print(f"{args.expect}: {'FAIL' if missing else 'PASS'}")
+        return 1 if missing else 0
     return 0
+
+
+def expected_lines(text, expected):
+    """Lines of `expected` that `text` lacks, compared in order with spaces collapsed.
+
+    Lines of `expected` that begin with # are comments.
+    """
+    found = [" ".join(line.split()) for line in text.splitlines()]
+    missing = []
+    position = 0
+    for line in expected.splitlines():
+        line = " ".join(line.split())
+        if not line or line.startswith("#"):
+            continue
+        if line in found[position:]:
+            position = found.index(line, position) + 1
+        else:
+            missing.append(line)
+    return missing
 
 
 if __name__ == "__main__":

@@ -41,7 +41,7 @@ EGRESS_FAULT_BUILD = "build/ci/egress_fault"
 RATE_COPIES = "copies of release 1.3"
 
 STEPS = [
-    Step("model", 1, 55, (), "python3 -m pytest -q model"),
+    Step("model", 3, 110, (), "python3 -m pytest -q model"),
     Step("kit update list", 1, 5, (), "make kit-check"),
     Step("signoff lane bench", 4, 150, (),
          f"signoff run signoff/echidna_lane.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane"),
@@ -70,6 +70,7 @@ STEPS = [
     Step("rate after a K1 load", 4, 40, (), "sh tests/rate_after_load/run.sh"),
     Step("masks after seeding", 4, 40, (), "sh tests/maskgen/run.sh"),
     Step("S-box registers against the model", 4, 10, (), "sh tests/leakage/run.sh"),
+    Step("S-box of release 2.0 against its model", 4, 15, (), "make sbox-bench"),
 
     # The three egress cases differ only in their plusargs, so they share one
     # bench build, and each case's run log is kept under its own name.
