@@ -19,7 +19,8 @@ reviewer who was given only the requirements and the changed
 specifications. R22 was found in simulation of the top level while the
 margin of R19 was derived, and release 1.3 closes it. R23 to R27 come from
 a review of that change by a reviewer who was given only the requirements
-and the changed specifications.
+and the changed specifications, and R28 to R32 from a review of release
+2.0's S-box, held in the same way.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -313,3 +314,62 @@ records.
      - The margin checks run again on release 1.3 with the least margin
        reported (ECHIDNA-CE Block Specification, Section 4.2.1).
      - ``make rate-margin``
+   * - R28
+     - A glitch-extended probe on a stage 1 register of a lane sees the
+       state and key-share registers of two shares of its byte before the
+       round XOR combines them. The specification said that the lanes did
+       not rest on the sharing of the round keys. With a round key written
+       as {0, 0, rk}, the probe on ``stage1_d`` share 1 reads rk (distance
+       1), and in the reviewer's computation a K1 loaded with the example shares of the Interface
+       Specification, Section 4.2, gives distance 0.5 on one byte of round
+       key 0.
+     - medium
+     - None in the design. The Block Specification, Sections 3.2.3, 4.3
+       and 12, and the Interface Specification, Sections 4.2 and 11.5, state
+       that shares 1 and 2 of every load must be uniform, independent of
+       the key and new, and that every masked datapath rests on it. A
+       refresh of each round key in the shared round unit, with mask bits
+       of a cycle that its S-box leaves unused, would remove the dependence
+       for the lanes and the tweak rounds. It is not part of release 2.0.
+     - Not covered. The leakage model takes the S-box input shares as
+       registers and does not model the key shares (listed in Section 12).
+   * - R29
+     - Each mask generator output is a linear function of the two words
+       before it, so the 256 split bits of a block have rank 128 over
+       GF(2), m2 is a linear function of m1, and the four words of a tweak
+       load also have rank 128. The round-input derivation assumed uniform
+       and independent masks.
+     - low
+     - None in the design. Section 12 states the rank, and Section 3.2.3
+       holds for ideal masks only. No view of one S-box byte that the
+       reviewer computed has less than full rank.
+     - Not covered. A rank test of one split and one tweak load is not
+       written.
+   * - R30
+     - Eight lane inputs, ``mask_data[14k+13:14k+12]``, are no longer read,
+       while the specifications said that every input enters flip-flops at
+       its pin and that bits [14k+13:14k] are S-box k's fresh bits.
+     - low
+     - Both specifications list the eight bits as unused and unregistered.
+       The ports stay, because the lane keeps its frame.
+     - The sign-off run of release 2.0's lane (its port checks)
+   * - R31
+     - The only key sharing shown by the Interface Specification, the
+       example of Section 4.2, has constant shares 1 and 2, which the
+       shared round unit's ``stage1_d`` probe reads as the key schedule's
+       input (distance 1).
+     - low
+     - The example is marked as showing the word order only, with the rule
+       for the shares of a real load.
+     - Not covered. The benches load the example and random keys, and no
+       test measures the leakage of a load.
+   * - R32
+     - The S-box could not be rebuilt bit for bit from the specification,
+       which gave neither the affine maps and their constants, the bit
+       encoding of field elements, nor which byte each S-box takes.
+     - low
+     - Section 3.2.2 lists A1, C1, A2 and C2, the encoding and the byte of
+       each S-box.
+     - ``model/test_leakage.py``, which checks the model against the SM4
+       S-box over all sharings, and ``make sbox-bench``, which compares the
+       RTL's registers with the model

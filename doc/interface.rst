@@ -291,6 +291,13 @@ Word    Share  Carries     Example     ``key_last``
 ``key_ctx`` and ``key_tweak`` are taken from the first word, and the key
 manager must hold them for the whole load.
 
+The example shows the word order only. Its shares 1 and 2 are constants,
+and a load with constant shares gives away the key to a single probe on
+the masked logic. For first-order security the key manager must send
+shares 1 and 2 uniform, independent of the key and new for every load,
+because the engine adds no mask to a key (ECHIDNA-CE Block Specification,
+Sections 3.2.3 and 4.3).
+
 4.3 Load rules
 --------------
 
@@ -596,8 +603,8 @@ Host input stall               A gap in ``s_axis_tvalid`` only delays its unit. 
 
 The lane (``echidna_lane``, ``SBOXES = 4``) has the ports listed below, all
 synchronous to ``clk``. Every output comes from a flip-flop, and every
-input enters flip-flops at its pin (ECHIDNA-CE Block Specification,
-Section 3.1).
+input except the unused ``mask_data`` bits of Section 11.4 enters
+flip-flops at its pin (ECHIDNA-CE Block Specification, Section 3.1).
 
 ================  ===  =====  ===========================================================
 Port              Dir  Width  Meaning
@@ -690,15 +697,17 @@ only to count its cells and is not placed in the engine.
 11.4 Masks
 ----------
 
-``mask_data[14k+13:14k]`` are the fresh bits of S-box k (k = 0 to 3), and
+``mask_data[14k+11:14k]`` are the fresh bits of S-box k (k = 0 to 3), and
 ``mask_data[63:56]`` are held for the split of the next block in cycles
 where ``mask_valid`` is high, as Section 11.2 counts them. ``mask_valid`` must stay high once it has risen,
-until the next reset.
+until the next reset. ``mask_data[14k+13:14k+12]`` are not used. They
+enter no flip-flop and have no timing budget.
 
 Release 2.0 changes only the internal sharing of the masked S-box, which
 reads 12 of its 14 fresh bits (ECHIDNA-CE Block Specification, Section
 3.2). Every port of the engine and of the lane keeps its function, timing,
-latency and rate.
+latency and rate, except that the eight unused ``mask_data`` bits, which
+release 1.3 registered, are no longer read.
 
 11.5 Key writes
 ---------------
@@ -720,6 +729,12 @@ blocks in flight never stall. A block of the written context
 accepted after ``kw_ready`` has risen again reads the new round key. The
 sender must not write a context that has a block in flight, and the lane
 does not check this.
+
+A probe on the first S-box stage of a lane sees two key shares of a byte
+before they are combined with the state, so shares 1 and 2 of every round
+key must be uniform and independent of the key. The shared round unit
+writes the shares of its key expansion, which meet this when the key
+port's shares do (Section 4.2).
 
 11.6 Reset and collisions
 -------------------------

@@ -157,7 +157,8 @@ stays low for a slot that is kept empty for a key write. Any wait for a
 slot's phase (up to four cycles) is spent in the dispatcher, and the mask
 bytes that arrive meanwhile are kept as spares (Section 3.2.1). Every lane
 output comes from a flip-flop, and every input enters flip-flops placed at
-its pin. The handshake inputs pass through a few gates of handshake logic
+its pin, except the eight ``mask_data`` bits that no S-box uses (Section
+3.2). The handshake inputs pass through a few gates of handshake logic
 on the way, and ``in_valid``, ``kw_valid`` and ``mask_valid`` also drive
 the enables of clock gates.
 
@@ -174,7 +175,7 @@ Bits of mask_data      Use
 =====================  ===============================================
 [14k+7:14k]            stage 1 of S-box k (k = 0 to 3)
 [14k+11:14k+8]         stage 2 of S-box k
-[14k+13:14k+12]        unused
+[14k+13:14k+12]        unused, not registered
 [63:56]                shifted into the 256-bit split register
 =====================  ===============================================
 
@@ -268,6 +269,21 @@ of its norm e = d^5 in GF(4), which is e^2. Stage 1 maps the input and
 computes d, stage 2 computes e, stage 3 the inverse v of d, and stage 4 the
 inverse w of a and the output map.
 
+The constants of the maps are listed below. An element of GF(4), GF(16)
+or GF(256) is held as high half times the base plus low half, so W is 0x2,
+Z is 0x4 and Y is 0x10, and bit i of A1 x is the parity of row i of A1 and
+x (A2 likewise). S-box k of a datapath takes byte k, bits [8k+7:8k], of each
+share of the S-box word.
+
+==========  ============================================
+Constant    Value
+==========  ============================================
+A1 rows     26 72 a4 18 57 40 84 7f (row 0 first, hex)
+C1          ea
+A2 rows     55 41 76 d1 8a 2a 03 2f (row 0 first, hex)
+C2          d3
+==========  ============================================
+
 Share i of every stage is computed from shares i+1 and i+2 (modulo 3) of
 the stage before, or is a copy of share i, and every stage ends in a
 register, so no cone sees all three shares. The registers are listed below
@@ -343,7 +359,8 @@ sharings.
 
 The S-box sharing is uniform only for a uniformly shared input. In a lane
 every round's S-box input is uniformly shared, whatever the sharing of the
-round keys, because of the split of the block. The input register takes
+round keys, because of the split of the block. The key shares themselves
+are treated at the end of this section. The input register takes
 {in_data xor m1 xor m2, m1, m2}, so shares 1 and 2 of the four state words
 are the 256 bits of m1 and m2. They are uniform, and independent of the key
 shares, which reach the lane from the shared round unit and never meet its
@@ -366,6 +383,16 @@ of share s (``sbox_word``, ``feistel_word``) take share s alone. No share
 is refreshed between rounds. The derivation takes every mask bit as
 uniform and independent, which the mask generators do not give (Section
 12).
+
+The XOR of the state words and the round key lies in front of stage 1, so
+a glitch-extended probe on a stage 1 register sees the state and key-share
+registers of two shares of its byte before they are combined. The state
+shares are uniform by the derivation above, but the key shares are seen as
+they are. Shares 1 and 2 of every round key must therefore be uniform and
+independent of the key as well. The shared round unit derives the round
+keys share by share from the key port's shares (Section 4.3), so this
+holds when the key manager sends uniform shares. With a key written as
+{0, 0, rk}, the probe on ``stage1_d`` share 1 sees rk itself.
 
 3.3 Duplicate datapath
 ----------------------
@@ -717,9 +744,13 @@ share 0 in each round. The key rounds have the form of Section 3.2.3 with
 the key state in place of the block state, so their S-box inputs are
 uniformly shared only if shares 1 and 2 of the load (words 5 to 12) are
 uniform and independent of the key. The key manager must ensure this with
-new shares for every load, and the unit does not check it. The S-box
-inputs of the lanes and of the tweak rounds do not rest on the sharing of
-the round keys.
+new shares for every load, and the unit does not check it. The round keys
+that the unit writes to the lanes and to the tweak SRAMs are shares of its
+key state, so by the same induction their shares 1 and 2 are uniform and
+independent of the key when the load's are. The S-box inputs of the lanes
+and of the tweak rounds are uniformly shared in any case, but the stage 1
+probes of Section 3.2.3 see the key shares, so the security of every masked
+datapath rests on the key manager's shares.
 
 4.4 Mask generator
 ------------------
@@ -1419,13 +1450,23 @@ The design has the following known limits and weaknesses:
   secrets is 0 in every probe class.
   For comparison, release 1.3's sharing gave 73/1024 in the cones of stages
   2 and 3 and 126017/1048576 for pairs of output shares, worst secret 0x75
-  (run sbox-leakage-1). The model holds one S-box in one cycle. It leaves
+  (run sbox-leakage-1). The model holds one S-box in one cycle, with its
+  input shares as registers. In the lanes the XOR of the state words and
+  the round key lies in front of stage 1, so a stage 1 probe sees two key
+  shares as they are, and every masked datapath rests on the key manager
+  sending shares 1 and 2 uniform and new for every load (Section 3.2.3).
+  A key loaded with constant shares, as in the example of the Interface
+  Specification, Section 4.2, gives the round key to that probe. It leaves
   out transitions between cycles, in which each S-box register holds one
   byte after another, a whole round at full width with its four S-boxes,
   state and key shares, and coupling between neighbouring wires. It takes
   every fresh bit as uniform and independent, which the linear mask
   generators do not give, because each emits 64 bits a cycle from a 128-bit
-  state. The uniformity of the round inputs (Section 3.2.3) rests on the
+  state. Each output word is a linear function of the two before it, so
+  the 256 split bits of a block have rank 128 over GF(2) and m2 is a linear
+  function of m1, and the four words of a tweak load have rank 128 too. No
+  view of one S-box byte that was computed has less than full rank, but
+  the uniformity of Section 3.2.3 holds only for ideal masks. The uniformity of the round inputs (Section 3.2.3) rests on the
   same assumption, and in the key expansion on the key manager's shares
   (Section 4.3). The model also leaves out the two places that unmask, a
   lane's result and the shared round unit's T(0), where one cone takes all
