@@ -787,3 +787,22 @@ Rate after a K1 load     a lane can settle at five blocks in 165,   five blocks 
 or an input gap          170 or 180 cycles until its input pauses   most 160 cycles after the disturbance
 =======================  =========================================  =========================================
 
+
+14 Changes in release 2.0
+=========================
+
+Release 2.0 replaces the sharing of the masked S-box in every lane and in
+the shared round unit (ECHIDNA-CE Block Specification, Section 3.2.2). The
+function of every port, the latency, the rate, the register addresses and
+the rules of the host, key, seed and ring ports are unchanged. The changes
+against release 1.3 are listed below.
+
+=========================  ==========================================  ==========================================
+Item                       Release 1.3                                 Release 2.0
+=========================  ==========================================  ==========================================
+Fresh bits of S-box k      ``mask_data[14k+13:14k]``, all registered   ``mask_data[14k+11:14k]``, bits
+                                                                       [14k+13:14k+12] unused and not registered
+                                                                       (Section 11.4)
+Key shares of a load       not specified                               shares 1 and 2 uniform, independent of the
+                                                                       key and new for every load (Section 4.2)
+=========================  ==========================================  ==========================================
