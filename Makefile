@@ -141,11 +141,13 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_FAILED := build/signoff_failed_steps.txt
 SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat \
                  egress-checks egress-flat egress-margin egress-margin-survey \
-                 slot-model rate-lane-checks rate-top-checks rate-top-flat rate-tests rate-margin mask-bytes
+                 slot-model rate-lane-checks rate-top-checks rate-top-flat rate-tests rate-margin mask-bytes \
+                 sbox-bench sbox-leakage sbox-checks sbox-flat sbox-tests
 SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_ce_egress_eco \
-                 echidna_lane_rate_eco echidna_ce_rate_eco
+                 echidna_lane_rate_eco echidna_ce_rate_eco echidna_lane_sbox echidna_ce_sbox
 
-signoff: lane ce lane-eco ce-eco egress-synth egress-eco rate-lane-synth rate-lane-eco rate-top-synth rate-top-eco
+signoff: lane ce lane-eco ce-eco egress-synth egress-eco rate-lane-synth rate-lane-eco rate-top-synth rate-top-eco \
+         sbox-top
 	mkdir -p build
 	rm -f $(SIGNOFF_FAILED)
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); done

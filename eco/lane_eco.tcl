@@ -91,6 +91,27 @@ detailed_route -bottom_routing_layer Metal1 \
                -output_drc $reports/drc.rpt \
                -verbose 1
 
+# A build that sets CLOCK_PIN_SLEW moves the drivers of register clock pins
+# over that slew at the slow corner to their pins, ahead of the rounds that
+# repair what it shifts. Release 2.0's lane, built anew, had leaf buffers
+# whose clock pins read 158 ps at the typical corner on the updated kit,
+# over sign-off's 150 ps, and 0.26 ns at the slow corner. A leaf of four
+# times the size clocked its registers so much earlier that reset recovery
+# missed by 0.84 ns, and one of twice the size found no room where it stood
+# and was legalized 700 um away.
+if {[info exists ::env(CLOCK_PIN_SLEW)]} {
+    read_routed_parasitics $reports $macro_lefs
+    set routed [placement_snapshot]
+    global_route -start_incremental
+    move_clock_pin_drivers $::env(CLOCK_PIN_SLEW) $reports/clock_slew.rpt
+    release_wires [legalize_changed $routed $legal_window]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 \
+                   -top_routing_layer Metal5 \
+                   -output_drc $reports/drc.rpt \
+                   -verbose 1
+}
+
 # ------------------------------------------------------------------------------
 # Rounds on the extracted wires
 # ------------------------------------------------------------------------------
@@ -166,6 +187,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
                    -output_drc $reports/drc.rpt \
                    -verbose 1
 }
+
 check_antennas -report_file $reports/antenna.rpt
 
 # ------------------------------------------------------------------------------

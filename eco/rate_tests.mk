@@ -3,7 +3,11 @@
 # Top-level rate and margin tests of release 1.3
 # ------------------------------------------------------------------------------
 
-RATE_COPY := $(RATE_TOP)/rtl
+# The copy under test, and the name of its logs. Release 2.0 runs the same
+# targets on its own copy (eco/sbox.mk).
+RATE_COPY    ?= $(RATE_TOP)/rtl
+MASK_COPY    ?= $(RATE_LANE)/rtl
+RATE_RELEASE ?= release_1_3
 
 .PHONY: rate-rtl
 
@@ -24,7 +28,7 @@ rate-rtl: $(RATE_COPY)/done
 # them. Release 1.2 keeps 2,048 cycles a unit after the gaps alone, but with
 # this load its units take 2,111 to 2,113 cycles, as after the single load
 # at 1,857 cycles.
-RATE_TESTS     := build/rate_tests
+RATE_TESTS     ?= build/rate_tests
 RATE_ONE_LOAD  := +load_at=1857
 RATE_TWO_LOADS := +load_at=1900 +loads=2 +load_gap=325
 RATE_GAPS      := +units=28 +input_gaps=20 +load_at=40900
@@ -43,28 +47,28 @@ rate_rerun = sh tests/rate_after_load/rerun.sh $(RATE_TESTS)/$(1) $(RATE_TESTS)/
 rate-tests: $(RATE_COPY)/done $(EGRESS)/rtl/done
 	rm -rf $(RATE_TESTS)
 	mkdir -p $(RATE_TESTS)
-	$(call rate_build,release_1_3,$(RATE_COPY))
+	$(call rate_build,$(RATE_RELEASE),$(RATE_COPY))
 	$(call rate_build,release_1_2,$(EGRESS)/rtl)
-	$(call rate_rerun,release_1_3,one_load,$(RATE_ONE_LOAD)) & \
-	$(call rate_rerun,release_1_3,two_loads,$(RATE_TWO_LOADS)) & \
-	$(call rate_rerun,release_1_3,gaps,$(RATE_GAPS)) & \
-	$(call rate_rerun,release_1_3,bad_gaps,$(RATE_BAD_GAPS)) & \
+	$(call rate_rerun,$(RATE_RELEASE),one_load,$(RATE_ONE_LOAD)) & \
+	$(call rate_rerun,$(RATE_RELEASE),two_loads,$(RATE_TWO_LOADS)) & \
+	$(call rate_rerun,$(RATE_RELEASE),gaps,$(RATE_GAPS)) & \
+	$(call rate_rerun,$(RATE_RELEASE),bad_gaps,$(RATE_BAD_GAPS)) & \
 	wait
 	$(call rate_rerun,release_1_2,one_load,$(RATE_ONE_LOAD)) & \
 	$(call rate_rerun,release_1_2,two_loads,$(RATE_TWO_LOADS)) & \
 	$(call rate_rerun,release_1_2,gaps,$(RATE_GAPS)) & \
 	wait
 	grep -H 'FIGURE\|rate_after_load:' $(RATE_TESTS)/*.out
-	grep -q '^rate_after_load: PASS$$' $(RATE_TESTS)/release_1_3_plain.out
+	grep -q '^rate_after_load: PASS$$' $(RATE_TESTS)/$(RATE_RELEASE)_plain.out
 	grep -q '^rate_after_load: PASS$$' $(RATE_TESTS)/release_1_2_plain.out
 	$(foreach case,one_load two_loads gaps, \
-		grep -q '^rate_after_load: PASS$$' $(RATE_TESTS)/release_1_3_$(case).out && \
+		grep -q '^rate_after_load: PASS$$' $(RATE_TESTS)/$(RATE_RELEASE)_$(case).out && \
 		grep -q '^rate_after_load: FAIL$$' $(RATE_TESTS)/release_1_2_$(case).out && \
 		grep -q 'ERROR unit [0-9]* period [0-9]* cycles, limit 2068' $(RATE_TESTS)/release_1_2_$(case).out &&) true
-	grep -q '^rate_after_load: FAIL$$' $(RATE_TESTS)/release_1_3_bad_gaps.out
-	grep -q 'ERROR input gap before unit 1: lane 0 waits' $(RATE_TESTS)/release_1_3_bad_gaps.out
+	grep -q '^rate_after_load: FAIL$$' $(RATE_TESTS)/$(RATE_RELEASE)_bad_gaps.out
+	grep -q 'ERROR input gap before unit 1: lane 0 waits' $(RATE_TESTS)/$(RATE_RELEASE)_bad_gaps.out
 	sed -n 's/.* wait \([0-9]*\), \([0-9]*\), \([0-9]*\) and \([0-9]*\) cycles$$/\1 \2 \3 \4/p' \
-		$(RATE_TESTS)/release_1_3_gaps.out | awk '{ for (i = 1; i <= 4; i++) { \
+		$(RATE_TESTS)/$(RATE_RELEASE)_gaps.out | awk '{ for (i = 1; i <= 4; i++) { \
 		    if (NR == 1 || $$i < low[i]) low[i] = $$i; if ($$i > high[i]) high[i] = $$i } } \
 		END { for (i = 1; i <= 4; i++) printf "lane %d: input gaps of %d to %d cycles at %d unit boundaries\n", \
 		    i - 1, low[i], high[i], NR; exit (NR < 20) }'
@@ -82,7 +86,7 @@ rate-tests: $(RATE_COPY)/done $(EGRESS)/rtl/done
 # turn late, which its K1 load 50 cycles after the first block no longer
 # gives on release 1.3, so the survey runs it with a load 1,794 cycles after
 # the first block.
-RATE_MARGIN      := build/rate_margin
+RATE_MARGIN      ?= build/rate_margin
 RATE_MARGIN_LOAD := +load_at=1875
 RATE_MARGIN_RUN   = RTL_DIR=$(CURDIR)/$(RATE_MARGIN)/$(1)/rtl BUILD_DIR=$(CURDIR)/$(RATE_MARGIN)/$(1)/bench \
                     sh tests/egress_margin/run.sh $(RATE_MARGIN_LOAD) $(2) > $(RATE_MARGIN)/$(1).log 2>&1
@@ -155,25 +159,25 @@ slot-model:
 # lower, and a copy whose low split bytes take the spares in every cycle
 # that the register moves (the surviving mutant 103 of the lane's sign-off
 # draw) must fail.
-MASK_BYTES     := build/mask_bytes
+MASK_BYTES     ?= build/mask_bytes
 mask_bytes_run  = RTL_DIR=$(CURDIR)/$(MASK_BYTES)/$(1) BUILD_DIR=$(CURDIR)/$(MASK_BYTES)/$(1)_bench \
                   sh tests/mask_bytes/run.sh > $(MASK_BYTES)/$(1).log 2>&1
 
-mask-bytes: $(RATE_LANE)/rtl/done
+mask-bytes: $(MASK_COPY)/done
 	rm -rf $(MASK_BYTES)
-	for copy in release_1_3 reuse split_spare; do \
-	    mkdir -p $(MASK_BYTES)/$$copy && cp $(RATE_LANE)/rtl/*.sv $(MASK_BYTES)/$$copy || exit 1; \
+	for copy in $(RATE_RELEASE) reuse split_spare; do \
+	    mkdir -p $(MASK_BYTES)/$$copy && cp $(MASK_COPY)/*.sv $(MASK_BYTES)/$$copy || exit 1; \
 	done
 	mkdir -p $(MASK_BYTES)/release_1_2 && cp rtl/*.sv $(MASK_BYTES)/release_1_2
 	patch -s -p1 -d $(MASK_BYTES)/reuse < tests/mask_bytes/reuse.patch
 	patch -s -p1 -d $(MASK_BYTES)/split_spare < tests/mask_bytes/split_spare.patch
-	$(call mask_bytes_run,release_1_3) & \
+	$(call mask_bytes_run,$(RATE_RELEASE)) & \
 	$(call mask_bytes_run,release_1_2) & \
 	$(call mask_bytes_run,reuse) & \
 	$(call mask_bytes_run,split_spare) & \
 	wait
 	grep -h '^mask_bytes:' $(MASK_BYTES)/*.log
-	grep -q '^mask_bytes: PASS$$' $(MASK_BYTES)/release_1_3.log
+	grep -q '^mask_bytes: PASS$$' $(MASK_BYTES)/$(RATE_RELEASE).log
 	grep -q '^mask_bytes: FAIL$$' $(MASK_BYTES)/release_1_2.log
 	grep -q '^mask_bytes: FAIL$$' $(MASK_BYTES)/reuse.log
 	grep -Eq '^COUNT bytes used twice +[1-9]' $(MASK_BYTES)/reuse.log

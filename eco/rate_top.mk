@@ -202,22 +202,27 @@ rate-top-checks: $(RATE_TOP)/final/final.gds $(RATE_TOP_ANTENNAS)/passed rate-to
 # to 1,800 to give the case's condition on release 1.3.
 RATE_CASE_ARGS_extra_last := +load_delay=1794
 
-rate-top-fault-cases: $(RATE_TOP)/rtl/done
-	rm -rf $(RATE_TOP)/tests $(RATE_TOP)/tb $(RATE_TOP)/cases
-	mkdir -p $(RATE_TOP)/tests $(RATE_TOP)/cases
-	cp -r tests/fault tests/common $(RATE_TOP)/tests
-	cp -r tb $(RATE_TOP)
-	patch -s -p1 -d $(RATE_TOP) < eco/egress/tests.patch
+# The copy under test and the folder of its runs. Release 2.0 runs the same
+# cases on its own copy (eco/sbox.mk).
+FAULT_COPY ?= $(RATE_TOP)/rtl
+FAULT_WORK ?= $(RATE_TOP)
+
+rate-top-fault-cases: $(FAULT_COPY)/done
+	rm -rf $(FAULT_WORK)/tests $(FAULT_WORK)/tb $(FAULT_WORK)/cases
+	mkdir -p $(FAULT_WORK)/tests $(FAULT_WORK)/cases
+	cp -r tests/fault tests/common $(FAULT_WORK)/tests
+	cp -r tb $(FAULT_WORK)
+	patch -s -p1 -d $(FAULT_WORK) < eco/egress/tests.patch
 	$(foreach case,$(EGRESS_CASES), \
-		RTL_DIR=$(RATE_TOP)/rtl BUILD_DIR=$(CURDIR)/$(RATE_TOP)/cases/$(case) \
-		    sh tests/egress_fault/run.sh +case=$(case) $(RATE_CASE_ARGS_$(case)) > $(RATE_TOP)/cases/$(case).log 2>&1 \
-		    || { tail -5 $(RATE_TOP)/cases/$(case).log; exit 1; } && \
-		! BUILD_DIR=$(CURDIR)/$(RATE_TOP)/cases/frozen_$(case) \
+		RTL_DIR=$(FAULT_COPY) BUILD_DIR=$(CURDIR)/$(FAULT_WORK)/cases/$(case) \
+		    sh tests/egress_fault/run.sh +case=$(case) $(RATE_CASE_ARGS_$(case)) > $(FAULT_WORK)/cases/$(case).log 2>&1 \
+		    || { tail -5 $(FAULT_WORK)/cases/$(case).log; exit 1; } && \
+		! BUILD_DIR=$(CURDIR)/$(FAULT_WORK)/cases/frozen_$(case) \
 		    sh tests/egress_fault/run.sh +case=$(case) $(RATE_CASE_ARGS_$(case)) \
-		    > $(RATE_TOP)/cases/frozen_$(case).log 2>&1 && \
-		grep -q 'ERROR' $(RATE_TOP)/cases/frozen_$(case).log &&) true
+		    > $(FAULT_WORK)/cases/frozen_$(case).log 2>&1 && \
+		grep -q 'ERROR' $(FAULT_WORK)/cases/frozen_$(case).log &&) true
 	$(foreach case,$(FAULT_CASES), \
-		RTL_DIR=$(CURDIR)/$(RATE_TOP)/rtl BUILD_DIR=$(CURDIR)/$(RATE_TOP)/cases/fault_$(case) \
-		    sh $(RATE_TOP)/tests/fault/run.sh +case=$(case) > $(RATE_TOP)/cases/fault_$(case).log 2>&1 \
-		    || { tail -5 $(RATE_TOP)/cases/fault_$(case).log; exit 1; } &&) true
-	grep -h ': PASS$$' $(RATE_TOP)/cases/*.log
+		RTL_DIR=$(CURDIR)/$(FAULT_COPY) BUILD_DIR=$(CURDIR)/$(FAULT_WORK)/cases/fault_$(case) \
+		    sh $(FAULT_WORK)/tests/fault/run.sh +case=$(case) > $(FAULT_WORK)/cases/fault_$(case).log 2>&1 \
+		    || { tail -5 $(FAULT_WORK)/cases/fault_$(case).log; exit 1; } &&) true
+	grep -h ': PASS$$' $(FAULT_WORK)/cases/*.log

@@ -119,3 +119,52 @@ proc upsize_slow_drivers {limit slack_limit factor} {
     set_max_transition 2.5 [current_design]
     puts "drivers over $limit ns of slew: [dict size $drivers], upsized: $upsized"
 }
+
+# The drivers of register clock pins over the given slew move to the middle
+# of their clock pins and join the pins' placement group. The tree builder
+# leaves its leaf buffers outside the datapath regions, up to 250 um from
+# their registers. Sign-off holds the clock pins' slew at the typical
+# corner, which a session of the slow and fast corners does not load, so
+# the limit is given at the slow corner.
+proc move_clock_pin_drivers {limit report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set_max_transition -clock_path $limit [all_clocks]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set_max_transition -clock_path 2.5 [all_clocks]
+    set drivers {}
+    foreach {- pin} [regexp -all -inline -line {^(\S+/CLK)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+        if {$driver ne ""} { dict set drivers [get_full_name [$driver instance]] 1 }
+    }
+    set out [open $report w]
+    set moved 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set sinks {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink getInst] ne $inst} { lappend sinks [$sink getInst] }
+            }
+        }
+        if {[llength $sinks] == 0 || [$inst getGroup] ne "NULL"} continue
+        set x 0
+        set y 0
+        foreach sink $sinks {
+            lassign [$sink getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set x [expr {$x / [llength $sinks]}]
+        set y [expr {$y / [llength $sinks]}]
+        lassign [$inst getLocation] old_x old_y
+        join_placement_group $inst [lindex $sinks 0]
+        $inst setLocation $x $y
+        puts $out [format "%-50s %3d clock pins  (%.1f, %.1f) to (%.1f, %.1f)" $name [llength $sinks] \
+            [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr moved
+    }
+    close $out
+    puts "clock pin drivers over $limit ns of slew: [dict size $drivers], moved: $moved"
+}

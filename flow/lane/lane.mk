@@ -68,11 +68,15 @@ $(LANE_BUILD)/synth_sboxes2/counts.rpt: $(LANE_BUILD)/synth_sboxes2/inputs.sha
 
 LANE_FLOORPLAN_INPUTS := flow/lane/floorplan.py flow/lane/pins.py flow/lane/floorplan.tcl flow/lane/pdn.tcl
 
+# The die is sized from these counts. A derivative that must keep the frozen
+# lane's frame names the frozen lane's counts here.
+LANE_PLAN_COUNTS ?= $(LANE_BUILD)/synth/counts.json
+
 $(LANE_BUILD)/floorplan/inputs.sha: $(LANE_BUILD)/synth/synth.v FORCE
-	@$(STAMP) $@ $< $(LANE_FUNC_SDC) $(LANE_SETUP) $(LANE_FLOORPLAN_INPUTS)
+	@$(STAMP) $@ $< $(LANE_PLAN_COUNTS) $(LANE_FUNC_SDC) $(LANE_SETUP) $(LANE_FLOORPLAN_INPUTS)
 
 $(LANE_BUILD)/floorplan/floorplan.odb: $(LANE_BUILD)/floorplan/inputs.sha
-	$(PYTHON) flow/lane/floorplan.py --counts $(LANE_BUILD)/synth/counts.json \
+	$(PYTHON) flow/lane/floorplan.py --counts $(LANE_PLAN_COUNTS) \
 		--sram-lef $(KIT)/sg13g2_sram/lef/$(LANE_SRAM).lef --sram $(LANE_SRAM) \
 		--tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.rpt
 	$(PYTHON) flow/lane/pins.py --plan $(@D)/plan.json --tcl $(@D)/pins.tcl
