@@ -240,6 +240,16 @@ before any hold repair.
      - 0
      - 783,010
      - ``eco_r04_rate.rst``
+   * - sbox-lane-r01
+     - all three patches, updated kit
+     - release 2.0 lane through its stages and the kit-update ECO, working build
+     - +0.557
+     - 0.000
+     - +0.026
+     - not kept
+     - 0
+     - 780,658
+     - ``sbox_r01_release_2_0.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
@@ -531,6 +541,16 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 570,304
      - ``eco_r04_rate.rst``
+   * - sbox-top-r01
+     - all three patches, updated kit
+     - release 2.0 top through its stages on sbox-lane-r01 and the kit-update ECO, working build
+     - +0.894
+     - 0.000
+     - +0.150
+     - not kept
+     - 0
+     - 575,471
+     - ``sbox_r01_release_2_0.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first
 preview of the kit update was read, with the flow's figures. ce-r14 is the
@@ -541,7 +561,8 @@ egress-r04 are the functional ECO of release 1.2 on ce-eco-r02, with the
 patched RTL. egress-r01 and egress-r02 were read with the flow's own timing
 of both corners, and their area was not read. rate-top-r01 is the top of
 release 1.3, egress-r04's layout unchanged and timed with the views of
-rate-lane-r02.
+rate-lane-r02. sbox-top-r01 is the top of release 2.0, built anew from the
+patched RTL.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
