@@ -343,8 +343,8 @@ records.
      - None in the design. Section 12 states the rank, and Section 3.2.3
        holds for ideal masks only. No view of one S-box byte that the
        reviewer computed has less than full rank.
-     - Not covered. A rank test of one split and one tweak load is not
-       written.
+     - ``model/test_model.py``, which holds the rank of one split and of
+       one tweak load at 128
    * - R30
      - Eight lane inputs, ``mask_data[14k+13:14k+12]``, are no longer read,
        while the specifications said that every input enters flip-flops at

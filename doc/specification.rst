@@ -1475,9 +1475,11 @@ The design has the following known limits and weaknesses:
   of a slot or the tweak state unmasked, and only the gates that synthesis
   builds keep the shares apart while the select is low.
 * Only the S-box bench of ``tests/leakage``, which compares the S-box's
-  registers with the share model cycle by cycle, and the mask generator
-  test check the masking. The functional tests, the equivalence check and
-  sign-off all pass on an unmasked design.
+  registers with the share model cycle by cycle, the share cone check of
+  the final netlists (``tests/check_share_cones.py``), which holds every
+  share register's cone to the shares that the model lists for it, and the
+  mask generator test check the masking. The functional tests, the
+  equivalence check and sign-off all pass on an unmasked design.
 * The mask generators are linear, because each is a xoroshiro-style state
   with an XOR output. The masks are only as unpredictable as the seed
   words, and the engine does not enforce a reseed rate.

@@ -293,6 +293,42 @@ def test_mask_step_keeps_samples_apart():
     assert maskgen.step(0) == 0
 
 
+def _gf2_rank(rows):
+    rank = 0
+    rows = list(rows)
+    while rows:
+        pivot = rows.pop()
+        if pivot == 0:
+            continue
+        rank += 1
+        top = pivot.bit_length() - 1
+        rows = [row ^ pivot if (row >> top) & 1 else row for row in rows]
+    return rank
+
+
+def _mask_bits(state, cycles, pick):
+    bits = 0
+    for cycle in range(cycles):
+        bits = (bits << pick[1]) | ((maskgen.output(state) >> pick[0]) & ((1 << pick[1]) - 1))
+        state = maskgen.step(state)
+    return bits
+
+
+# The generator is linear, so the 256 mask bits of a block's split (the top
+# byte of 32 words) and of a tweak load (4 whole words) are linear functions
+# of the 128 state bits, with rank 128, and satisfy 128 independent linear
+# relations. The Block Specification states this limit, and the test holds
+# its figure.
+def test_mask_bits_of_a_split_and_a_load_have_rank_128():
+    basis = [1 << bit for bit in range(128)]
+    split = [_mask_bits(state, 32, (56, 8)) for state in basis]
+    load = [_mask_bits(state, 4, (0, 64)) for state in basis]
+    assert _gf2_rank(split) == 128
+    assert _gf2_rank(load) == 128
+    assert _gf2_rank(basis) == 128
+    assert _gf2_rank([1, 2, 3]) == 2
+
+
 def test_mask_seed_word_places():
     for k in range(2 * maskgen.SEEDED_WORDS):
         seeded = maskgen.MaskGenerator()

@@ -189,12 +189,24 @@ Flat setup, hold (ns)           +0.048, +0.012      +0.519, +0.026
 Rate (bits per 1,000 cycles)    16,000              16,000
 ==============================  ==================  ==================
 
+The release runs of both configurations (``--release``) in the same
+working build, after the recording runs, are listed below. They are not the
+release's own, which come from the clean checkout that declares it.
+
+.. code-block:: text
+
+   SIGNOFF PASS echidna_lane_sbox: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS echidna_ce_sbox: 32 passed; not applicable: rebuilt, faults
+
+They took 424 s and 833 s on 8 threads, and every recorded figure came out
+equal. ``make handoff-sbox`` wrote the hand-off views of both levels in
+27 s.
+
 7 Not done
 ==========
 
-The release run of the sign-off command on both configurations, the
-hand-off views of release 2.0, and one clean ``make signoff`` from a fresh
-checkout, which declares the release, were not run. The frozen levels and
+One clean ``make signoff`` from a fresh checkout, which declares the
+release, and the release runs in that checkout were not run. The frozen levels and
 the earlier ECOs were not rebuilt after this change to the shared ECO and
 lane scripts. Their new steps are switched on only by the build of release
 2.0, and ``LANE_PLAN_COUNTS`` keeps its old value, so they must come out as

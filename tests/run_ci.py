@@ -39,6 +39,7 @@ FAULT_DROP = "dropped lane result at the top"
 EGRESS_FAULTS = "egress faults of release 1.2"
 EGRESS_FAULT_BUILD = "build/ci/egress_fault"
 RATE_COPIES = "copies of release 1.3"
+SBOX_COPIES = "copies of release 2.0"
 
 STEPS = [
     Step("model", 3, 110, (), "python3 -m pytest -q model"),
@@ -97,6 +98,14 @@ STEPS = [
          f"signoff run signoff/echidna_ce_rate_eco.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce_rate"),
     Step("rate after K1 loads of release 1.3", 4, 100, (RATE_COPIES, EGRESS_FAULTS), "make rate-tests"),
     Step("mask bytes of release 1.3", 4, 120, (RATE_COPIES,), "make mask-bytes"),
+
+    # Release 2.0: the sign-off benches of both levels on the copy with the
+    # S-box patch as well, the lane's with release 1.3's bench patch.
+    Step(SBOX_COPIES, 1, 5, (RATE_COPIES,), "make sbox-rtl"),
+    Step("signoff lane bench of release 2.0", 4, 170, (SBOX_COPIES,),
+         f"signoff run signoff/echidna_lane_sbox.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane_sbox"),
+    Step("signoff top bench of release 2.0", 8, 380, (SBOX_COPIES,),
+         f"signoff run signoff/echidna_ce_sbox.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce_sbox"),
 ]
 
 

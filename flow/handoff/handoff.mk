@@ -37,15 +37,25 @@ HANDOFF_NAME_rate    := rate ECO
 HANDOFF_FINAL_rate    = build/eco/$(handoff_level)_rate/final
 HANDOFF_VIEWS_rate   := build/eco/echidna_lane_rate/views
 
+# Release 2.0 builds both levels anew and takes them to the updated kit, in
+# folders of their own.
+HANDOFF_BUILD_sbox   ?= build/eco/sbox
+HANDOFF_CELLS_sbox   ?= build/kit/lib
+HANDOFF_KIT_sbox     := updated kit
+HANDOFF_NAME_sbox    := release 2.0
+HANDOFF_FINAL_sbox    = build/eco/sbox/$(handoff_level)_eco/final
+HANDOFF_VIEWS_sbox   := build/eco/sbox/echidna_lane_eco/views
+
 HANDOFF_SRAMS_echidna_lane = $(LANE_SRAM)
 HANDOFF_SRAMS_echidna_ce   = $(basename $(notdir $(CE_SRAM_LEFS)))
 
-.PHONY: handoff handoff-eco handoff-egress handoff-rate
+.PHONY: handoff handoff-eco handoff-egress handoff-rate handoff-sbox
 
 handoff:     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/frozen/$(level)/MANIFEST.txt)
 handoff-eco: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/eco/$(level)/MANIFEST.txt)
 handoff-egress: $(HANDOFF_ROOT)/egress/echidna_ce/MANIFEST.txt
 handoff-rate: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/rate/$(level)/MANIFEST.txt)
+handoff-sbox: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/sbox/$(level)/MANIFEST.txt)
 
 # ------------------------------------------------------------------------------
 # Names within a level's recipe, whose stem is STATE/LEVEL
