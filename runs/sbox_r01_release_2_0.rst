@@ -206,9 +206,16 @@ equal. ``make handoff-sbox`` wrote the hand-off views of both levels in
 ==========
 
 One clean ``make signoff`` from a fresh checkout, which declares the
-release, and the release runs in that checkout were not run. The frozen levels and
-the earlier ECOs were not rebuilt after this change to the shared ECO and
-lane scripts. Their new steps are switched on only by the build of release
-2.0, and ``LANE_PLAN_COUNTS`` keeps its old value, so they must come out as
-before, which the record check of the clean run will show. The integration
-notes still describe release 1.3's layouts.
+release, and the release runs in that checkout were not run.
+
+The change touched scripts that the earlier layouts are built with
+(``flow/lane/lane.mk``, ``flow/common/hold_pad.tcl``,
+``flow/common/electrical.tcl`` and ``eco/lane_eco.tcl``). Their new steps
+are switched on only by the build of release 2.0. In the working build,
+``make lane lane-eco ce ce-eco egress-eco rate-lane-eco rate-top-eco`` at
+commit e4c24e9 then reran the frozen lane's stages and every ECO in 16.5
+minutes (no input of the frozen top's own stages had changed), and the
+final DEF of the frozen lane, the frozen top, both
+kit-update ECOs, the egress ECO and both levels of release 1.3, the final
+netlists of the frozen lane and of release 1.3, and the frozen lane's fast
+view came out byte for byte as before.
