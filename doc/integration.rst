@@ -53,7 +53,8 @@ shift.
 
 After a core reset the TRNG must deliver 20 seed words before any key can be
 loaded, and both keys of a context must be loaded again before its units are
-processed. ``CTX_ENABLE`` survives a core reset. A ring reset disables all
+processed. ``CTX_ENABLE`` survives a core reset, and software must clear a
+context's bit before its keys are loaded again. A ring reset disables all
 contexts until software enables them again.
 
 3 Outline and pins
@@ -332,7 +333,8 @@ Specification states in Sections 3.5, 4.3, 6, 7.3 and 12:
 
 The chip's security controller should therefore treat an ``alarm`` pulse
 with ``STATUS[3]`` set as a failed engine and reset the core, after which
-the keys must be loaded again after 20 new seed words.
+software clears the bit of each context in ``CTX_ENABLE`` before its keys
+are loaded again after 20 new seed words.
 
 The ECO added 167 flip-flops to the top's scan chains. Chain 11 grew from
 999 to 1,164 flip-flops, chain 24 from 1,189 to 1,190 and chain 28 from 196

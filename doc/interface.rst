@@ -147,7 +147,7 @@ later beats is ignored. The ingress accepts at most one beat every two
 cycles, and ``s_axis_tready`` may be low in any cycle. It is low in the
 following cases:
 
-* while the core is in reset and in the first cycle after,
+* during and just after a core reset (Section 9),
 * in the cycle after each accepted beat,
 * for a first header beat while the ingress buffer that the unit would fill
   is still in use,
@@ -157,8 +157,12 @@ following cases:
 At its first header beat a unit samples the core copy of its context's
 enable and the valid bits of K1 and K2 once. The unit is processed only if
 all three are set and its framing is right. Otherwise it is refused, and the
-decision is carried with the unit to the egress. From this beat the unit
-counts as in flight for its context.
+decision is carried with the unit to the egress. The unit counts as in
+flight for its context from the cycle after the handshake of this beat up to
+and including the cycle of the handshake of its last output beat. A waiting
+key word of the context can therefore still be taken in the cycle after this
+handshake, and again from the second cycle after the handshake of the last
+output beat (Section 4.3).
 
 A unit ends at the first beat with ``s_axis_tlast``, or at beat 514 if that
 beat lacks ``s_axis_tlast``. A unit that ends early, or whose beat 514 lacks
@@ -192,7 +196,8 @@ Units leave in the order of their first header beats. A unit is sent once
 all its 256 blocks are in the egress buffer, at most one beat every two
 cycles. ``m_axis_tvalid`` is low in the cycle after each handshake.
 ``m_axis_tuser`` repeats the unit's ``dir`` and ``ctx`` with the error bit.
-The unit stops counting as in flight at the handshake of its last beat.
+The unit's time in flight (Section 3.4) ends with the handshake of its last
+beat.
 
 The error bit and the data of a unit are listed below.
 
@@ -303,7 +308,7 @@ Sections 3.2.3 and 4.3).
 
 ``key_ready`` is low in the following cases:
 
-* while the core is in reset and in the first cycle after,
+* during and just after a core reset (Section 9),
 * before the mask generator is seeded (``STATUS[0]``),
 * while the shared round unit still holds an earlier load, buffering or
   expanding it,
@@ -323,8 +328,8 @@ valid bit set as usual, since its context had no block in a lane.
 ``key_ready`` is computed for the word on offer. It rises only in the
 cycle after ``key_valid`` has been seen high, so it is high at the earliest
 in the second cycle in which a word is offered, and the port takes at most
-one word every two cycles. The enable and in-flight state that it reflects
-is that of the cycle before the one in which it is high.
+one word every two cycles. The enable and in-flight state (Section 3.4) that
+it reflects is that of the cycle before the one in which it is high.
 
 The first accepted word of a load clears the valid bit of the key that it
 loads. The bit is set when the whole expansion is written. For K1 that is
@@ -377,8 +382,8 @@ Port             Dir  Width  Meaning
 ``seed_data``    in   32     seed word from the TRNG
 ===============  ===  =====  ==================================================
 
-``seed_ready`` is high whenever the core is out of reset, and low in reset
-and in the first cycle after, so a word can be accepted in every cycle. Seed
+``seed_ready`` is low during and just after a core reset (Section 9) and
+high at all other times, so a word can be accepted in every cycle. Seed
 word k since the core reset (k = 0, 1, 2 and so on) is XORed into 32-bit
 state word k mod 4 of mask generator (k div 4) mod 5 at its accepting edge.
 After 20 words each generator has been seeded once, ``STATUS[0]`` reads 1
@@ -432,7 +437,9 @@ alternate between the header and the data position, and the first valid
 flit after a ring reset is a header. Each flit leaves on ``ring_out`` one
 ``ring_clk`` cycle after it arrives, and ``ring_out_valid`` is
 ``ring_in_valid`` delayed by one cycle. Flits that arrive while
-``ring_rst_n`` is low, or in the first cycle after, are dropped. The header
+``ring_rst_n`` is low, in the cycle in which it rises or in the two cycles
+after it, are dropped, so a ring master starts no transaction before the
+third ``ring_clk`` cycle after the pin rises. The header
 fields are listed below.
 
 =======  ==================================================
@@ -477,21 +484,23 @@ Address      Name                Access                Reset  Content
 Only ``CTX_ENABLE`` is held in the ring domain, and only a ring reset clears
 it. The other registers read a snapshot that the core sends across
 continuously. The snapshot reads 0 after either reset until the core reports
-again, at which point ``STATUS[2]`` reads 1. The counts saturate at 0xffff.
-``REFUSED_COUNT`` counts every refused unit once, whether its context was
-disabled, a key was invalid or its framing was wrong. A unit refused at its
-first header beat is counted when that beat is accepted, and a unit refused
-only for its framing when its last beat is accepted.
+again (Section 9), at which point ``STATUS[2]`` reads 1. The counts saturate
+at 0xffff. ``REFUSED_COUNT`` counts every refused unit once, whether its
+context was disabled, a key was invalid or its framing was wrong. A unit
+refused at its first header beat is counted when that beat is accepted, and
+a unit refused only for its framing when its last beat is accepted.
 
 7.4 Timing to the core
 ----------------------
 
-A write to ``CTX_ENABLE`` takes effect in the core within 1 us, and so does
-a clear of a count. A read returns a snapshot that is at most 1 us old, so a
+A write to ``CTX_ENABLE`` takes effect in the core within 1 us, and so does a
+clear of a count. A read returns a snapshot that is at most 1 us old, so a
 read shortly after a clear can still return the old count. A clear is kept
-until a transfer has carried it to the core, so no clear is lost. Of several
-writes to ``CTX_ENABLE`` within 1 us the core takes the last, and it may
-not see the values between. A clear and an alarm in the same core cycle
+until a transfer has carried it to the core, so no clear is lost, except that
+a ring reset discards a clear that the core has not yet received. A count
+cleared up to about 1 us before a ring reset can therefore keep its old value.
+Of several writes to ``CTX_ENABLE`` within 1 us the core takes the last, and
+it may not see the values between. A clear and an alarm in the same core cycle
 are applied with the clear first, and the count then reads 1.
 
 8 Test ports
@@ -519,7 +528,8 @@ In functional mode both ``test_mode`` and ``scan_en`` must be held at 0.
 asserted asynchronously and released through synchronizers, and each must
 be held low for at least 100 ns. The two may be released in either order and
 at any time relative to each other. Each output below is low while its
-reset is applied and in the first cycle after the release.
+reset pin is low, in the cycle of its clock in which the pin rises and in the
+two cycles after it.
 
 ===================  ==============  ==========================================
 Output               Reset           Note
@@ -532,14 +542,17 @@ Output               Reset           Note
 ``ring_out_valid``   ``ring_rst_n``  flits arriving in this time are dropped
 ===================  ==============  ==========================================
 
-A ring reset alone clears ``CTX_ENABLE`` and disables all contexts in the
+A ring reset alone clears ``CTX_ENABLE``, discards a clear of a count that
+the core has not yet received (Section 7.4) and disables all contexts in the
 core. Units already accepted complete with what they sampled, and the keys,
 the seeding, the counts and an egress fault are kept. ``STATUS`` reads 0
 until the core reports again, and ``STATUS[3]`` then reads 1 again. A core reset alone loses all units in
 flight, so ``m_axis`` can stop in the middle of a unit, and clears the keys,
 the seeding, the counts and an egress fault. ``CTX_ENABLE`` keeps its value and is sent to
-the core again once both sides run. The keys must then be loaded again after
-20 new seed words.
+the core again. Before the keys of a context are loaded again after 20 new
+seed words, software must clear its bit in ``CTX_ENABLE`` (Section 4.3).
+After either reset the core reports again, and ``CTX_ENABLE`` reaches the
+core, within 1 us of the later release.
 
 10 Ordering and collisions
 ==========================
@@ -691,8 +704,11 @@ take each result within 28 cycles, the least spacing of two handshakes.
 On a mismatch between the two datapaths ``out_data`` is zero, ``out_error``
 is 1 and ``alarm`` pulses in the first cycle of ``out_valid``.
 
-``SBOXES = 2`` lengthens the round and the latency. The lane at 2 is built
-only to count its cells and is not placed in the engine.
+``SBOXES = 2`` lengthens the round and the latency. At 2 the turn of a slot
+comes once in ten cycles, ``in_ready`` is high only in cycles of one parity
+fixed at reset, a slot is free again 320 cycles after it took a block, and
+the result rises on ``out_valid`` 324 cycles after the handshake. The lane
+at 2 is built only to count its cells and is not placed in the engine.
 
 11.4 Masks
 ----------

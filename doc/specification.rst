@@ -454,10 +454,11 @@ not check it (Section 4.1).
 ------------------------------------
 
 The core domain keeps, for each of the 16 contexts, a valid bit for K1, a
-valid bit for K2 and an in-flight flag. A unit is in flight from the
-acceptance of its first header beat to the handshake of its last output
-beat, refused units included. The dispatcher decodes the flags from the
-four buffers that a unit can hold (Section 4.2), with no counter.
+valid bit for K2 and an in-flight flag. A unit is in flight from its first
+header beat to its last output beat, refused units included, with the
+boundary cycles given in the ECHIDNA-CE Interface Specification, Section
+3.4. The dispatcher decodes the flags from the four buffers that a unit can
+hold (Section 4.2), with no counter.
 
 When the first header beat of a unit is accepted, the dispatcher samples the
 core copy of the context's enable and both valid bits once. The unit is
@@ -869,7 +870,8 @@ both domains through a synchronizer in each, four in all: ``rst_n``
 into ``clk`` and into ``ring_clk``, and ``ring_rst_n`` into ``ring_clk`` and
 into ``clk``. Each lane receives the synchronized core reset. All flip-flops
 have an asynchronous active-low reset. No port accepts a transfer while the
-logic behind it is in reset, nor in the first cycle after the release.
+logic behind it is in reset, nor in the cycles after the release that the
+ECHIDNA-CE Interface Specification, Section 9, gives.
 
 What a reset of one domain alone does is listed below.
 
