@@ -1086,7 +1086,7 @@ Host streams, input and output    4.5 ns outside the block
 Key, seed and alarm               3.5 ns outside the block
 Ring, input and output            20 ns outside the block
 Crossings between the clocks      10 ns maximum delay, no hold check
-Paths with over 1 mm of wire      2 ns of setup slack at sign-off
+Paths with over 1 mm of wire      2 ns of setup slack, planned and not kept
 SRAM clock pins                   up to 1 ns early
 ================================  ========================================
 
@@ -1104,8 +1104,14 @@ seed or alarm port 6.2 ns, which a port register near its pin meets easily.
 A path with more than 1 mm of wire spends most of its delay charging that
 wire. The kit update adds 12% to the wire capacitance of Metal1 to Metal5
 on a frozen layout, so such a path can slow by up to about 12% of its
-delay, 1.2 ns on a path that fills the period. The 2 ns of slack covers
-this and the larger replacements of the banned cells on the same paths.
+delay, 1.2 ns on a path that fills the period. The 2 ns of slack was a
+planning margin for this and for the larger replacements of the banned
+cells on the same paths. The layouts do not keep it, and no check holds
+them to it. The kit-update ECO closed both levels on the updated kit
+without it. At the slow corner the released top of release 1.3.1 has 260
+paths with over 1 mm of wire and less than 2 ns of setup slack, all with
+positive slack (the ECO stage's report of run rate-top-r01), and the top
+after the kit-update ECO has 307 (run ce-eco-r02).
 
 The crossings carry data that the four-phase handshakes hold stable, so
 only their skew matters. The 10 ns bound keeps it well below the 20 ns that

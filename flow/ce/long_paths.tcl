@@ -3,8 +3,9 @@
 # Setup slack of paths with long wires
 # ------------------------------------------------------------------------------
 
-# Paths with over 1 mm of wire must keep 2 ns of setup slack at the slow
-# corner. The wire of each net is estimated by the half perimeter of its pins.
+# Paths with over 1 mm of wire and under 2 ns of setup slack at the slow
+# corner, reported only. The wire of each net is estimated by the half
+# perimeter of its pins.
 set long_wire_um    1000.0
 set long_slack_ns   2.0
 set block [ord::get_db_block]
