@@ -366,8 +366,9 @@ K2          idle or streaming                       exactly 291
 ==========  ======================================  ===============
 
 A streaming lane writes a round key only in a read cycle that no block
-needs, so the K1 time under traffic depends on the slot pattern of the
-lanes. K2 is expanded into the tweak SRAMs and does not wait for the lanes.
+needs, and keeps one slot empty from the first write of the load to the
+last (Section 11.5), so the K1 time under traffic depends on the slot
+pattern of the lanes. K2 is expanded into the tweak SRAMs and does not wait for the lanes.
 
 5 Seed port
 ===========
@@ -526,7 +527,9 @@ In functional mode both ``test_mode`` and ``scan_en`` must be held at 0.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring side. Both are
 asserted asynchronously and released through synchronizers, and each must
-be held low for at least 100 ns. The two may be released in either order and
+be held low for at least 100 ns. Each acts in the other domain only at that
+domain's clock edges, from one or two cycles after its pin falls to two
+cycles after it rises. The two may be released in either order and
 at any time relative to each other. Each output below is low while its
 reset pin is low, in the cycle of its clock in which the pin rises and in the
 two cycles after it.
@@ -544,12 +547,17 @@ Output               Reset           Note
 
 A ring reset alone clears ``CTX_ENABLE``, discards a clear of a count that
 the core has not yet received (Section 7.4) and disables all contexts in the
-core. Units already accepted complete with what they sampled, and the keys,
+core. A first header beat accepted in the one or two ``clk`` cycles before
+the core's copy is cleared still sees its context's enable. Units already
+accepted complete with what they sampled, and the keys,
 the seeding, the counts and an egress fault are kept. ``STATUS`` reads 0
 until the core reports again, and ``STATUS[3]`` then reads 1 again. A core reset alone loses all units in
 flight, so ``m_axis`` can stop in the middle of a unit, and clears the keys,
-the seeding, the counts and an egress fault. ``CTX_ENABLE`` keeps its value and is sent to
-the core again. Before the keys of a context are loaded again after 20 new
+the seeding, the counts and an egress fault. ``CTX_ENABLE`` keeps its value
+and is sent to the core again, and so is a clear of a count that the core
+had not yet received, which then clears the count after the release. The
+snapshot is cleared one or two ``ring_clk`` cycles after ``rst_n`` falls,
+so a read returns either the snapshot from before the reset or 0. Before the keys of a context are loaded again after 20 new
 seed words, software must clear its bit in ``CTX_ENABLE`` (Section 4.3).
 After either reset the core reports again, and ``CTX_ENABLE`` reaches the
 core, within 1 us of the later release.
@@ -685,8 +693,8 @@ cycles, because two of them fill the same slot, and any seven span at least
 188 cycles, so at most six blocks of a lane are in flight. With
 ``mask_valid`` high and a block always waiting, a lane accepts exactly five
 blocks in every 160 cycles from at most 160 cycles after the last cycle in
-which it had no block waiting, had a key write buffered, had ``mask_valid``
-low or was in reset. The spacing within the 160 cycles need not be even,
+which it had no block waiting, had a key write buffered or a load open
+(Section 11.5), had ``mask_valid`` low or was in reset. The spacing within the 160 cycles need not be even,
 and two handshakes can come 28 cycles apart in steady streaming. Without
 the spares, release 1.2 could settle at five blocks in 165, 170 or 180
 cycles after a key load (Section 13).
@@ -738,8 +746,15 @@ withholds ``in_ready`` for every slot. A write counts as buffered at edge
 been made by edge *E* - 1, and ``in_ready`` in cycle *E* is then withheld
 when no slot is kept yet or the turn of cycle *E* is the kept slot's. The
 slot of cycle *E* becomes the kept one when it is free, a write is
-buffered at edge *E* - 1 and no slot is kept. The kept slot is released in
-its own turn when no write is buffered. The write is made in the first read
+buffered at edge *E* - 1 and no slot is kept. A load is open at edge
+*E* - 1 when the last write made by edge *E* - 2 since the lane's reset was
+of a round other than 31 (``kw_addr[4:0]`` below 31). While a load is open,
+``in_ready`` in cycle *E* is also withheld when the turn of cycle *E* is the
+kept slot's, and the kept slot is released in its own turn only when no
+write is buffered and no load is open. The shared round unit writes the 32
+rounds of a load in order and ends with round 31, and a lane whose last
+write was of another round keeps its slot until the next write of round 31
+or a reset. The write is made in the first read
 cycle that no block needs, at the latest in the empty slot's read cycle, so
 blocks in flight never stall. A block of the written context
 accepted after ``kw_ready`` has risen again reads the new round key. The

@@ -237,26 +237,27 @@ keep that pattern for as long as blocks waited. Three spare bytes are not
 enough, because a wait of four cycles still loses one.
 
 The recovery is bounded as follows. A disturbance is any cycle in which a
-lane has no block waiting, has a key write buffered, has ``mask_valid`` low
-(only before the first seed) or is in reset. Each of them only withholds
-takes, or bytes in the case of ``mask_valid``. From the end of the last
-disturbance, a lane with blocks waiting takes five blocks in every 160
-cycles at most 160 cycles later, whatever the disturbances were. The spacing within the 160
-cycles need not be even, and two takes can come 28 cycles apart. The bound
-comes from the model of the slot control in ``model/slot_pattern.py``,
-which holds the five slot states, the split register and the spares cycle
-by cycle. It visits every state that a lane can reach from reset when any
-take may be withheld in any cycle, 434,498 states, and follows each of them
-with blocks always waiting. Every one enters a repeating pattern of five
-takes in 160 cycles, or one take in 32, within 160 cycles. With the rule of
-release 1.2 the same model finds patterns of 33, 34 and 36 cycles a block.
-Input gaps of 32 to 36 cycles are the hardest to settle from, and a gap
-costs no block beyond the ones that it withholds.
+lane has no block waiting, has a key write buffered or a load open, has
+``mask_valid`` low (only before the first seed) or is in reset. Each of them
+only withholds takes, or bytes in the case of ``mask_valid``. From the end
+of the last disturbance, a lane with blocks waiting takes five blocks in
+every 160 cycles at most 160 cycles later, whatever the disturbances were.
+The spacing within the 160 cycles need not be even, and two takes can come
+28 cycles apart. The bound comes from the model of the slot control in
+``model/slot_pattern.py``, which holds the five slot states, the split
+register and the spares cycle by cycle. It visits every state that a lane
+can reach from reset when any take may be withheld in any cycle, 434,498
+states, and follows each of them with blocks always waiting. Every one
+enters a repeating pattern of five takes in 160 cycles, or one take in 32,
+within 160 cycles. With the rule of release 1.2 the same model finds
+patterns of 33, 34 and 36 cycles a block. Input gaps of 32 to 36 cycles are
+the hardest to settle from, and a gap costs no block beyond the ones that it
+withholds.
 
-A K1 load keeps one slot of every lane empty while its writes are pending.
-In the model, a slot kept empty for the whole of a 294 to 400-cycle
-expansion costs a lane two or three blocks, and nothing after the load
-ends.
+A K1 load keeps one slot of every lane empty from its first write to its
+last (Section 3.4). In the model, a slot kept empty for the whole of a 294
+to 400-cycle expansion costs a lane two or three blocks, and nothing after
+the load ends.
 
 3.2.2 S-box sharing
 ~~~~~~~~~~~~~~~~~~~
@@ -438,10 +439,14 @@ is buffered, the next slot that comes up free is kept empty by withholding
 ``in_ready`` for it, and until that slot comes up ``in_ready`` is withheld
 for every slot. The write is made with all three shares at once in the first
 read cycle that no block needs, at the latest in the read cycle of the empty
-slot. The slot is released when its turn comes with the buffer empty.
-Blocks in flight never stall. The shared round unit sends at most one write
-every nine cycles, so a K1 load can cost a streaming lane up to about one
-fifth of its rate for the length of the expansion.
+slot. The slot stays empty until the write of round 31 has been made, and
+is released when its turn next comes with the buffer empty. Blocks in
+flight never stall. The shared round unit sends at most one write every
+nine cycles, so the kept slot's turn comes with the buffer empty between
+two writes of a load. A block taken into the slot there would hold back
+the next write until another slot finished, about 32 cycles, which is why
+the slot is kept for the whole load. A K1 load can cost a streaming lane up
+to about one fifth of its rate for the length of the expansion.
 
 A context's keys are written only when no block of that context is in
 flight. The lane relies on the dispatcher and the key port for this and does
@@ -810,10 +815,12 @@ side starts a new transfer as soon as the last one ends.
 Each phase crosses a two-stage synchronizer, which takes up to three cycles
 of the receiving clock (30 ns into ``clk`` and 150 ns into ``ring_clk``),
 and each side takes one cycle of its clock to respond. One transfer
-therefore takes about 2 x (30 + 10) + 2 x (150 + 50) = 480 ns. A change
-that just misses a transfer is carried by the next one, so an enable or a
-clear takes effect in the core, and a snapshot reaches the ring, within the
-1 us that the interface allows.
+therefore takes about 2 x (30 + 10) + 2 x (150 + 50) = 480 ns. The
+receiving side uses the data three cycles after it takes it (Section 6.2),
+30 ns in the core and 150 ns in the ring. A change that just misses a
+transfer is carried by the next one, so an enable or a clear takes effect
+in the core, and a snapshot reaches the ring, within 480 + 150 = 630 ns,
+inside the 1 us that the interface allows.
 
 A clear and an alarm in the same core cycle are applied with the clear
 first. The count then reads 1.
@@ -865,11 +872,13 @@ pins drive their domains.
 ----------
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
-asynchronously and released through two-stage synchronizers. Each reaches
-both domains through a synchronizer in each, four in all: ``rst_n``
-into ``clk`` and into ``ring_clk``, and ``ring_rst_n`` into ``ring_clk`` and
-into ``clk``. Each lane receives the synchronized core reset. All flip-flops
-have an asynchronous active-low reset. No port accepts a transfer while the
+asynchronously in their own domain and released there through a two-stage
+reset synchronizer. Each pin also reaches the other domain through a
+two-flop synchronizer of the pin (``u_ring_reset_core_sync`` into ``clk``
+and ``u_core_reset_ring_sync`` into ``ring_clk``), whose output that domain
+uses only as a synchronous clear. Each lane receives the synchronized core
+reset. All flip-flops have an asynchronous active-low reset, from their own
+domain's reset only. No port accepts a transfer while the
 logic behind it is in reset, nor in the cycles after the release that the
 ECHIDNA-CE Interface Specification, Section 9, gives.
 
@@ -878,29 +887,45 @@ What a reset of one domain alone does is listed below.
 ===============  ==============================================  ==============================================
 Reset            Clears                                          Keeps
 ===============  ==============================================  ==============================================
-``ring_rst_n``   the ring registers (``CTX_ENABLE`` and the      the core state, including the valid bits,
-                 snapshot copy), the ring sides of both          the counts and the units already accepted,
-                 handshakes, and through its synchronizer        which complete with what they sampled
-                 all core copies of the enables and the core 
-                 sides of both handshakes, at once
-``rst_n``        all core state (buffers, lanes, valid bits,     ``CTX_ENABLE`` in the ring registers, which
-                 in-flight flags, generators, counts), and       is sent to the core again once both sides
-                 through its synchronizer the ring sides of      run
-                 both handshakes and the snapshot, which reads
-                 0 until the core reports again
+``ring_rst_n``   at once the ring registers (``CTX_ENABLE``,     the core state, including the valid bits,
+                 the snapshot copy and the pending clears) and   the counts, the core sides of both
+                 the ring sides of both handshakes, and at the   handshakes and the units already accepted,
+                 ``clk`` edges one or two cycles later the       which complete with what they sampled
+                 core copy of the enables
+``rst_n``        at once all core state (buffers, lanes, valid   ``CTX_ENABLE`` and the pending clears in the
+                 bits, in-flight flags, generators, counts and   ring registers, which are sent to the core
+                 the core sides of both handshakes), and at      again, and the ring sides of both
+                 the ``ring_clk`` edges one or two cycles        handshakes
+                 later the snapshot, which reads 0 until the
+                 core reports again
 ===============  ==============================================  ==============================================
 
 A ring reset therefore disables every context in the core, and after a core
 reset the ring slice resends the enables. The two copies of the enables
 always converge, whichever reset is applied and in whichever order the two
-are released.
+are released. The cleared state lasts for as long as the pin is low and two
+cycles of the other clock after it rises.
+
+No register sees, between its own clock edges, a change made by a reset
+that does not also clear that register, except the first stage of a
+synchronizer and the capture register of a handshake. Each handshake
+resumes on its own after a reset of either side, because the side in reset
+holds its request or acknowledge low and the other side then completes its
+phase or waits. The source's reset clears the held data at any moment, so
+the receiving side takes it into a capture register, which can go
+metastable, and uses it at the third edge after only if the other domain's
+synchronized reset was high at every edge in between. A reset that falls
+before the capture edge has reached the synchronizer's output by the second
+edge after it, and one that falls later leaves the captured value stable.
+The rule is checked on the final netlist of the top by
+``tests/check_reset_domains.py``.
 
 Each reset must be held low for at least 100 ns. The assertion is
-asynchronous at all flip-flops, including both stages of each
-synchronizer, so clearing the state needs no clock edge. The minimum is set
-so that each domain that a reset reaches also sees it low over two rising
-edges of its clock, the depth of its synchronizers, wherever the reset edges
-fall relative to the clocks. The slowest such clock is ``ring_clk`` at
+asynchronous at every flip-flop of its own domain, including both stages of
+its reset synchronizer, so clearing that state needs no clock edge. The
+minimum is set so that the other domain's synchronizer sees the pin low over
+two rising edges of its clock, wherever the reset edges fall relative to the
+clocks. The slowest such clock is ``ring_clk`` at
 50 ns, which gives two cycles or 100 ns, that is ten ``clk`` cycles. Both
 resets are tested at this length, alone and together.
 
