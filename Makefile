@@ -38,6 +38,7 @@ include eco/rate_lane.mk
 include eco/rate_top.mk
 include eco/rate_tests.mk
 include eco/sbox.mk
+include eco/fixes.mk
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -125,29 +126,31 @@ egress-margin-survey: $(EGRESS)/rtl/done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels rebuilt to GDS from the committed files, the updated kit, both
-# kit-update ECOs, the egress ECO of the top and the rate ECO of the lane
-# with the top on the new lane, the project's own checks on every layout,
-# the egress margin checks and the rate tests of release 1.3, then seven
+# Both levels rebuilt to GDS from the committed files, the updated kit and
+# both kit-update ECOs, then release 2.0 through its own stages and its
+# kit-update ECO, the project's own checks on every layout, the slot model,
+# the margin checks of release 1.3 with their bad copies, the S-box,
+# leakage, rate, margin and fix tests of release 2.0, and six
 # whole sign-off runs one after the other: the frozen lane and top, the
-# post-ECO lane and top, whose levels checks read the lane's runs, the top
-# after the egress ECO, and the lane and top of release 1.3. It runs outside
-# CI, and so do the sweeps of K1 load times (make rate-sweeps). Every step runs even when an earlier one fails,
-# and the target fails at the end if any did. SIGNOFF_ARGS goes to every run
-# (--record after a change that moves the main figures). Only the line of
-# the project steps calls make, so that make -n signoff prints the sign-off
-# runs and the steps' commands and runs none of them.
+# post-ECO lane and top, whose levels checks read the lane's runs, and the
+# lane and top of release 2.0. It runs outside CI, and so do the sweeps of
+# K1 load times (make rate-sweeps). Every step runs even when an earlier one
+# fails, and the target fails at the end if any did. SIGNOFF_ARGS goes to
+# every run (--record after a change that moves the main figures). Only the
+# line of the project steps calls make, so that make -n signoff prints the
+# sign-off runs and the steps' commands and runs none of them.
+#
+# The functional ECOs of releases 1.2 to 1.3.1 (egress-eco, rate-lane-eco,
+# rate-top-eco, their checks and their sign-off configurations) are not part
+# of it, because release 2.0 is built through its own stages. Their scripts
+# stay in eco/ and still build by name.
 SIGNOFF_ARGS  ?=
 SIGNOFF_FAILED := build/signoff_failed_steps.txt
 SIGNOFF_STEPS := lane-routed-check lane-scan-shift ce-routed-check ce-flat ce-scan-shift eco-checks ce-eco-flat \
-                 egress-checks egress-flat egress-margin egress-margin-survey \
-                 slot-model rate-lane-checks rate-top-checks rate-top-flat rate-tests rate-margin mask-bytes \
-                 sbox-bench sbox-leakage sbox-checks sbox-flat sbox-tests
-SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_ce_egress_eco \
-                 echidna_lane_rate_eco echidna_ce_rate_eco echidna_lane_sbox echidna_ce_sbox
+                 slot-model rate-margin sbox-bench sbox-leakage sbox-checks sbox-flat sbox-tests fixes-checks
+SIGNOFF_RUNS  := echidna_lane echidna_ce echidna_lane_eco echidna_ce_eco echidna_lane_sbox echidna_ce_sbox
 
-signoff: lane ce lane-eco ce-eco egress-synth egress-eco rate-lane-synth rate-lane-eco rate-top-synth rate-top-eco \
-         sbox-top
+signoff: lane ce lane-eco ce-eco sbox-top fixes-bench
 	mkdir -p build
 	rm -f $(SIGNOFF_FAILED)
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); done

@@ -23,8 +23,8 @@
   "bench": {
     "top": "echidna_lane_tb",
     "files": [
-      "build/eco/echidna_lane_rate/tb/echidna_sm4_ref.sv",
-      "build/eco/echidna_lane_rate/tb/echidna_lane_tb.sv"
+      "build/eco/fixes/tb/echidna_sm4_ref.sv",
+      "build/eco/fixes/tb/echidna_lane_tb.sv"
     ],
     "inc": [],
     "data": [],

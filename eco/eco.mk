@@ -112,9 +112,11 @@ $(LANE_ECO)/views/echidna_lane.lef: $(LANE_ECO)/final/final.odb $(LANE_BUILD)/vi
 # ------------------------------------------------------------------------------
 
 # The frozen top's routed database, on the post-ECO lane views and the
-# updated kit
+# updated kit. A build whose top ECO takes a lane from a later ECO names
+# that lane's folder in CE_ECO_LANE.
 CE_ECO        := $(ECO_BUILD)/echidna_ce
-CE_ECO_VIEWS  := $(LANE_ECO)/views
+CE_ECO_LANE   ?= $(LANE_ECO)
+CE_ECO_VIEWS  := $(CE_ECO_LANE)/views
 CE_ECO_ENV     = CE_FLOW=$(CURDIR)/flow/ce CE_COMMON=$(CURDIR)/flow/common CE_SETTINGS=$(CURDIR)/$(CE_SETTINGS) \
                  CE_LANE_LEF=$(abspath $(CE_ECO_VIEWS))/echidna_lane.lef CE_SDC=$(CURDIR)/$(CE_FUNC_SDC) \
                  CE_PLAN=$(CURDIR)/$(CE_BUILD)/floorplan/plan.tcl CE_CORNERS='slow fast' \
@@ -143,9 +145,9 @@ $(CE_ECO)/final/final.odb: $(CE_ECO)/inputs.sha
 	cat $(@D)/summary.rpt
 
 CE_ECO_GDS_INPUTS = $(subst $(abspath $(CE_LANE_LEF)),$(abspath $(CE_ECO_VIEWS))/echidna_lane.lef,$(subst \
-	$(abspath $(CE_LANE_GDS)),$(abspath $(LANE_ECO))/final/final.gds,$(CE_GDS_INPUTS)))
+	$(abspath $(CE_LANE_GDS)),$(abspath $(CE_ECO_LANE))/final/final.gds,$(CE_GDS_INPUTS)))
 
-$(CE_ECO)/final/final.gds: $(CE_ECO)/final/final.odb $(LANE_ECO)/final/final.gds
+$(CE_ECO)/final/final.gds: $(CE_ECO)/final/final.odb $(CE_ECO_LANE)/final/final.gds
 	$(PYTHON) flow/common/gds_merge.py --def $(@D)/final.def $(CE_ECO_GDS_INPUTS) --top echidna_ce --out $(@D)/merged.gds
 	$(PYTHON) flow/ce/gds_fold.py --gds $(@D)/merged.gds --top echidna_ce --out $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$(@D)/final.png \
@@ -156,10 +158,10 @@ $(CE_ECO)/final/final.gds: $(CE_ECO)/final/final.odb $(LANE_ECO)/final/final.gds
 # slow and fast
 ce-eco-flat: $(CE_ECO)/flat/passed
 
-$(CE_ECO)/flat/passed: $(CE_ECO)/final/final.odb $(LANE_ECO)/final/final.odb flow/ce/flat_timing.tcl
+$(CE_ECO)/flat/passed: $(CE_ECO)/final/final.odb $(CE_ECO_LANE)/final/final.odb flow/ce/flat_timing.tcl
 	rm -f $@
 	mkdir -p $(@D)
-	$(call flat_timing,$(@D),$(CE_ECO)/final,$(LANE_ECO)/final,CELL_LIB_DIR=$(abspath $(KIT_LIBS)))
+	$(call flat_timing,$(@D),$(CE_ECO)/final,$(CE_ECO_LANE)/final,CELL_LIB_DIR=$(abspath $(KIT_LIBS)))
 	touch $@
 
 # ------------------------------------------------------------------------------

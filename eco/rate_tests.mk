@@ -86,36 +86,31 @@ rate-tests: $(RATE_COPY)/done $(EGRESS)/rtl/done
 # turn late, which its K1 load 50 cycles after the first block no longer
 # gives on release 1.3, so the survey runs it with a load 1,794 cycles after
 # the first block.
-RATE_MARGIN      ?= build/rate_margin
-RATE_MARGIN_LOAD := +load_at=1875
-RATE_MARGIN_RUN   = RTL_DIR=$(CURDIR)/$(RATE_MARGIN)/$(1)/rtl BUILD_DIR=$(CURDIR)/$(RATE_MARGIN)/$(1)/bench \
-                    sh tests/egress_margin/run.sh $(RATE_MARGIN_LOAD) $(2) > $(RATE_MARGIN)/$(1).log 2>&1
+#
+# Release 2.0's lanes keep their slot for a whole K1 load, which removes the
+# arrangement that the load gave release 1.3, and its directed run's least
+# margin is 24 (RATE_MARGIN_LEAST). The bad copies then neither overrun nor
+# come under 4, so release 2.0 runs the directed run and the survey alone
+# (RATE_MARGIN_COPIES empty), and the copies run on release 1.3.
+RATE_MARGIN        ?= build/rate_margin
+RATE_MARGIN_LOAD   := +load_at=1875
+RATE_MARGIN_LEAST  ?= 4
+RATE_MARGIN_COPIES ?= late_free late_free_3 slow_drain
+RATE_MARGIN_RUN     = RTL_DIR=$(CURDIR)/$(RATE_MARGIN)/$(1)/rtl BUILD_DIR=$(CURDIR)/$(RATE_MARGIN)/$(1)/bench \
+                      sh tests/egress_margin/run.sh $(RATE_MARGIN_LOAD) $(2) > $(RATE_MARGIN)/$(1).log 2>&1
 
 .PHONY: rate-margin
 
 rate-margin: $(RATE_COPY)/done
 	rm -rf $(RATE_MARGIN)
-	for copy in released late_free late_free_3 slow_drain; do \
+	for copy in released $(RATE_MARGIN_COPIES); do \
 	    mkdir -p $(RATE_MARGIN)/$$copy/rtl && cp $(RATE_COPY)/*.sv $(RATE_MARGIN)/$$copy/rtl || exit 1; \
 	done
-	patch -s -p1 -d $(RATE_MARGIN)/late_free/rtl < tests/egress_margin/late_free.patch
-	patch -s -p1 -d $(RATE_MARGIN)/late_free_3/rtl < tests/egress_margin/late_free.patch
-	sed -i 's/FREE_DELAY = 4;/FREE_DELAY = 3;/' $(RATE_MARGIN)/late_free_3/rtl/echidna_dispatch_egress.sv
-	grep -q 'FREE_DELAY = 3;' $(RATE_MARGIN)/late_free_3/rtl/echidna_dispatch_egress.sv
-	patch -s -p1 -d $(RATE_MARGIN)/slow_drain/rtl < tests/egress_margin/slow_drain.patch
-	$(call RATE_MARGIN_RUN,released,) & \
-	$(call RATE_MARGIN_RUN,late_free,) & \
-	$(call RATE_MARGIN_RUN,late_free_3,+expect_margin=1) & \
-	$(call RATE_MARGIN_RUN,slow_drain,) & \
-	wait
-	grep -h 'MARGIN least\|egress_margin:' $(RATE_MARGIN)/*.log
+	$(call RATE_MARGIN_RUN,released,+expect_margin=$(RATE_MARGIN_LEAST))
+	grep -h 'MARGIN least\|egress_margin:' $(RATE_MARGIN)/released.log
 	grep -q '^egress_margin: PASS$$' $(RATE_MARGIN)/released.log
-	grep -q '^MARGIN least 4 .* overruns 0$$' $(RATE_MARGIN)/released.log
-	grep -q '^egress_margin: PASS$$' $(RATE_MARGIN)/late_free_3.log
-	grep -q '^egress_margin: FAIL$$' $(RATE_MARGIN)/late_free.log
-	grep -q 'ERROR egress fault at cycle' $(RATE_MARGIN)/late_free.log
-	grep -q '^egress_margin: FAIL$$' $(RATE_MARGIN)/slow_drain.log
-	grep -q 'ERROR least margin 2 cycles, expected 4' $(RATE_MARGIN)/slow_drain.log
+	grep -q '^MARGIN least $(RATE_MARGIN_LEAST) .* overruns 0$$' $(RATE_MARGIN)/released.log
+	$(if $(RATE_MARGIN_COPIES),$(MAKE) --no-print-directory rate-margin-copies)
 	mkdir -p $(RATE_MARGIN)/survey/tests
 	cp -r tests/fault tests/common $(RATE_MARGIN)/survey/tests
 	cp -r tb $(RATE_MARGIN)/survey
@@ -124,13 +119,33 @@ rate-margin: $(RATE_COPY)/done
 		--build $(RATE_MARGIN)/survey/runs --jobs 2 --run-args 'egress margin=$(RATE_MARGIN_LOAD)' \
 		--run-args 'egress extra_last=+case=extra_last +load_delay=1794'
 
+# The bad copies, in the folders that rate-margin made
+.PHONY: rate-margin-copies
+
+rate-margin-copies:
+	patch -s -p1 -d $(RATE_MARGIN)/late_free/rtl < tests/egress_margin/late_free.patch
+	patch -s -p1 -d $(RATE_MARGIN)/late_free_3/rtl < tests/egress_margin/late_free.patch
+	sed -i 's/FREE_DELAY = 4;/FREE_DELAY = 3;/' $(RATE_MARGIN)/late_free_3/rtl/echidna_dispatch_egress.sv
+	grep -q 'FREE_DELAY = 3;' $(RATE_MARGIN)/late_free_3/rtl/echidna_dispatch_egress.sv
+	patch -s -p1 -d $(RATE_MARGIN)/slow_drain/rtl < tests/egress_margin/slow_drain.patch
+	$(call RATE_MARGIN_RUN,late_free,) & \
+	$(call RATE_MARGIN_RUN,late_free_3,+expect_margin=1) & \
+	$(call RATE_MARGIN_RUN,slow_drain,) & \
+	wait
+	grep -h 'MARGIN least\|egress_margin:' $(RATE_MARGIN)/late_free*.log $(RATE_MARGIN)/slow_drain.log
+	grep -q '^egress_margin: PASS$$' $(RATE_MARGIN)/late_free_3.log
+	grep -q '^egress_margin: FAIL$$' $(RATE_MARGIN)/late_free.log
+	grep -q 'ERROR egress fault at cycle' $(RATE_MARGIN)/late_free.log
+	grep -q '^egress_margin: FAIL$$' $(RATE_MARGIN)/slow_drain.log
+	grep -q 'ERROR least margin 2 cycles, expected 4' $(RATE_MARGIN)/slow_drain.log
+
 # ------------------------------------------------------------------------------
 # Sweeps of K1 load times
 # ------------------------------------------------------------------------------
 
 # 1,668 single loads, 1,525 pairs and 496 triples with the margin monitor
 # bound in, about 30 minutes with five jobs
-RATE_SWEEPS := build/rate_sweeps
+RATE_SWEEPS ?= build/rate_sweeps
 RATE_JOBS   ?= 5
 
 .PHONY: rate-sweeps

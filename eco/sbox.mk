@@ -3,8 +3,10 @@
 # Release 2.0: the uniform masked S-box
 # ------------------------------------------------------------------------------
 
-SBOX         := $(ECO_BUILD)/sbox
-SBOX_PATCHES := eco/egress/rtl.patch eco/rate/rtl.patch eco/sbox/rtl.patch
+SBOX              := $(ECO_BUILD)/sbox
+SBOX_PATCHES      := eco/egress/rtl.patch eco/rate/rtl.patch eco/fixes/rtl.patch eco/sbox/rtl.patch
+SBOX_BASE         := $(SBOX)/base
+SBOX_BASE_PATCHES := eco/egress/rtl.patch eco/rate/rtl.patch eco/sbox/rtl.patch
 
 .PHONY: sbox-rtl sbox-bench sbox-leakage
 
@@ -15,7 +17,8 @@ sbox-rtl: $(SBOX)/rtl/done
 # ------------------------------------------------------------------------------
 
 # The patch is stacked on the egress and admission patches of releases 1.2
-# and 1.3, on a copy of the frozen RTL.
+# and 1.3 and on the fixes of release 1.3.1 (eco/fixes.mk), on a copy of the
+# frozen RTL.
 $(SBOX)/rtl.sha: FORCE
 	@$(STAMP) $@ $(wildcard rtl/*.sv) $(SBOX_PATCHES)
 
@@ -24,6 +27,18 @@ $(SBOX)/rtl/done: $(SBOX)/rtl.sha
 	mkdir -p $(@D)
 	cp rtl/*.sv $(@D)
 	$(foreach patch,$(SBOX_PATCHES),patch -s -p2 -d $(@D) < $(patch) &&) true
+	touch $@
+
+# The same copy without the fixes, from which the lane is laid out before
+# the fixes' ECO
+$(SBOX_BASE)/rtl.sha: FORCE
+	@$(STAMP) $@ $(wildcard rtl/*.sv) $(SBOX_BASE_PATCHES)
+
+$(SBOX_BASE)/rtl/done: $(SBOX_BASE)/rtl.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/*.sv $(@D)
+	$(foreach patch,$(SBOX_BASE_PATCHES),patch -s -p2 -d $(@D) < $(patch) &&) true
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -58,31 +73,44 @@ sbox-leakage:
 # Both levels through their own stages
 # ------------------------------------------------------------------------------
 
-# Release 2.0 is built as the frozen levels were and then taken to the
-# updated kit by the kit-update ECO, with the patched copy in place of the
-# RTL. The lane's die is sized from the frozen lane's counts, so that it
-# keeps release 1.3's frame, while the floorplan check holds the start
+# Release 2.0's lane is built as the frozen lane was from the copy without
+# the fixes, taken to the updated kit by the kit-update ECO, and given the
+# kept-slot fix by a functional ECO (eco/fixes.mk). The fixed copy's
+# synthesis is the reference of the equivalence check. The fix adds one
+# flop and 28 cells, which an ECO places without moving the rest, where a
+# run of the whole lane from the fixed copy missed setup by 2.8 ns after
+# its global route. The top is built from the fixed copy through its own
+# stages on the lane before the fixes, and its kit-update ECO takes the
+# fixed lane. The lane's die is sized from the frozen lane's counts, so that it
+# keeps the frozen lane's frame, while the floorplan check holds the start
 # utilization of the new netlist. The top's frame comes from its settings.
 # The ECOs of this build also pad output ports that miss hold, which the
 # new lane's output registers did at the fast corner on the updated kit,
 # place the hold pads of SRAM pins at the pins, and move the leaf buffers
 # whose clock pins are over 0.20 ns of slew at the slow corner to their
 # registers, which keeps the typical corner that sign-off holds to 150 ps.
-SBOX_LANE     := $(SBOX)/echidna_lane
-SBOX_LANE_ECO := $(SBOX)/echidna_lane_eco
-SBOX_CE       := $(SBOX)/echidna_ce
-SBOX_CE_ECO   := $(SBOX)/echidna_ce_eco
-SBOX_LANE_RTL := $(patsubst rtl/%,$(SBOX)/rtl/%,$(LANE_RTL))
-SBOX_CE_RTL   := $(patsubst rtl/%,$(SBOX)/rtl/%,$(CE_RTL))
-SBOX_MAKE      = $(MAKE) --no-print-directory HOLD_PAD_PINS=1 CLOCK_PIN_SLEW=0.20 LANE_BUILD=$(SBOX_LANE) LANE_RTL='$(SBOX_LANE_RTL)' \
-                 LANE_PLAN_COUNTS=$(LANE_BUILD)/synth/counts.json LANE_ECO=$(SBOX_LANE_ECO) \
-                 CE_BUILD=$(SBOX_CE) CE_RTL='$(SBOX_CE_RTL)' CE_LANE_VIEWS=$(SBOX_LANE)/views \
-                 CE_LANE_GDS=$(SBOX_LANE)/final/final.gds CE_ECO=$(SBOX_CE_ECO)
+SBOX_LANE          := $(SBOX)/echidna_lane
+SBOX_LANE_ECO      := $(SBOX)/echidna_lane_eco
+SBOX_BASE_LANE     := $(SBOX_BASE)/echidna_lane
+SBOX_BASE_LANE_ECO := $(SBOX_BASE)/echidna_lane_eco
+SBOX_CE            := $(SBOX)/echidna_ce
+SBOX_CE_ECO        := $(SBOX)/echidna_ce_eco
+SBOX_LANE_RTL      := $(patsubst rtl/%,$(SBOX)/rtl/%,$(LANE_RTL))
+SBOX_BASE_LANE_RTL := $(patsubst rtl/%,$(SBOX_BASE)/rtl/%,$(LANE_RTL))
+SBOX_CE_RTL        := $(patsubst rtl/%,$(SBOX)/rtl/%,$(CE_RTL))
+SBOX_MAKE           = $(MAKE) --no-print-directory HOLD_PAD_PINS=1 CLOCK_PIN_SLEW=0.20 LANE_BUILD=$(SBOX_BASE_LANE) \
+                      LANE_RTL='$(SBOX_BASE_LANE_RTL)' LANE_PLAN_COUNTS=$(LANE_BUILD)/synth/counts.json \
+                      LANE_ECO=$(SBOX_BASE_LANE_ECO) CE_BUILD=$(SBOX_CE) CE_RTL='$(SBOX_CE_RTL)' \
+                      CE_LANE_VIEWS=$(SBOX_BASE_LANE)/views CE_LANE_GDS=$(SBOX_BASE_LANE)/final/final.gds \
+                      CE_ECO=$(SBOX_CE_ECO) CE_ECO_LANE=$(SBOX_LANE_ECO)
+SBOX_SYNTH_MAKE     = $(MAKE) --no-print-directory LANE_BUILD=$(SBOX_LANE) LANE_RTL='$(SBOX_LANE_RTL)'
 
 .PHONY: sbox-lane sbox-top
 
-sbox-lane: $(SBOX)/rtl/done $(LANE_BUILD)/synth/synth.v
+sbox-lane: $(SBOX)/rtl/done $(SBOX_BASE)/rtl/done $(LANE_BUILD)/synth/synth.v
 	$(SBOX_MAKE) lane lane-eco
+	$(SBOX_SYNTH_MAKE) $(SBOX_LANE)/synth/synth.v
+	$(MAKE) --no-print-directory fixes-lane-eco
 
 sbox-top: sbox-lane
 	$(SBOX_MAKE) ce ce-eco
@@ -91,8 +119,8 @@ sbox-top: sbox-lane
 # Project checks on both layouts of release 2.0
 # ------------------------------------------------------------------------------
 
-# The checks of release 1.3's layouts, with the frames held to release 1.3's
-# lane and the frozen top, the share cones of every S-box held to release
+# The checks of the earlier layouts, with the frames held to the lane after
+# the kit-update ECO and the frozen top, the share cones of every S-box held to release
 # 2.0's sharing, and flat timing across both levels.
 SBOX_LANE_DEF := $(SBOX_LANE_ECO)/final/final.def
 SBOX_CE_DEF   := $(SBOX_CE_ECO)/final/final.def
@@ -103,16 +131,16 @@ SBOX_CONES     = $(PYTHON) tests/check_share_cones.py --sharing 2.0 --cell-libs 
 sbox-checks: sbox-top sbox-cones
 	$(PYTHON) tests/check_banned.py --list $(KIT_BUILD)/banned_cells.txt $(SBOX_LANE_ECO)/final/final.v \
 		$(SBOX_CE_ECO)/final/final.v
-	! $(PYTHON) tests/check_banned.py --list $(KIT_BUILD)/banned_cells.txt $(SBOX_LANE)/final/final.v
-	$(PYTHON) tests/check_macros_kept.py --start $(RATE_LANE)/final/final.def --eco $(SBOX_LANE_DEF) \
+	! $(PYTHON) tests/check_banned.py --list $(KIT_BUILD)/banned_cells.txt $(SBOX_BASE_LANE)/final/final.v
+	$(PYTHON) tests/check_macros_kept.py --start $(LANE_ECO)/final/final.def --eco $(SBOX_LANE_DEF) \
 		--macro 'RM_IHPSG13_.*'
 	sed -E '0,/RM_IHPSG13_1P_512x32_c2_bm_bist \+ (FIXED|PLACED) \( ([0-9]+)/s//RM_IHPSG13_1P_512x32_c2_bm_bist + \1 ( 1\2/' \
 		$(SBOX_LANE_DEF) > $(SBOX)/moved_macro.def
-	! $(PYTHON) tests/check_macros_kept.py --start $(RATE_LANE)/final/final.def --eco $(SBOX)/moved_macro.def \
+	! $(PYTHON) tests/check_macros_kept.py --start $(LANE_ECO)/final/final.def --eco $(SBOX)/moved_macro.def \
 		--macro 'RM_IHPSG13_.*'
 	$(PYTHON) tests/check_macros_kept.py --start $(CE_BUILD)/final/final.def --eco $(SBOX_CE_DEF) \
 		--macro 'RM_IHPSG13_.*' --macro echidna_lane
-	$(PYTHON) tests/check_floorplan.py --verbose $(SBOX_LANE_DEF) --start-def $(SBOX_LANE)/scan/scan.def \
+	$(PYTHON) tests/check_floorplan.py --verbose $(SBOX_LANE_DEF) --start-def $(SBOX_BASE_LANE)/scan/scan.def \
 		--lef $(KIT)/sg13g2_sram/lef/$(LANE_SRAM).lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 	$(PYTHON) tests/check_floorplan.py $(SBOX_CE_DEF) --settings $(CE_SETTINGS) --lane-def $(SBOX_LANE_DEF) \
 		--lef $(SBOX_LANE_ECO)/views/echidna_lane.lef $(foreach lef,$(CE_SRAM_LEFS),--lef $(lef)) \
@@ -128,14 +156,15 @@ sbox-checks: sbox-top sbox-cones
 
 # Every share register's cone in both final netlists, a copy of the lane
 # with one cone joined to a third share must fail, and so must release
-# 1.3's lane against release 2.0's sharing.
+# 1.1's lane, whose S-boxes are those of release 1.3, against release 2.0's
+# sharing.
 sbox-cones: sbox-top
 	$(SBOX_CONES) $(SBOX_LANE_ECO)/final/final.v
 	$(SBOX_CONES) --lane-views $(SBOX_LANE_ECO)/views $(SBOX_CE_ECO)/final/final.v
 	sh tests/check_share_cones_negative.sh $(SBOX)/cones/joined_lane $(SBOX_LANE_ECO)/final/final.v \
 		--sharing 2.0 --cell-libs $(KIT_LIBS)
-	! $(SBOX_CONES) $(RATE_LANE)/final/final.v > $(SBOX)/cones/release_1_3_lane.log 2>&1
-	tail -1 $(SBOX)/cones/release_1_3_lane.log
+	! $(SBOX_CONES) $(LANE_ECO)/final/final.v > $(SBOX)/cones/release_1_1_lane.log 2>&1
+	tail -1 $(SBOX)/cones/release_1_1_lane.log
 
 sbox-flat: sbox-top
 	$(SBOX_MAKE) ce-eco-flat
@@ -148,6 +177,7 @@ sbox-flat: sbox-top
 # release 1.3 on release 2.0's copy, with their own folders and log names,
 # and the duplicate-datapath checks on release 2.0's lane netlist.
 SBOX_TESTS_MAKE = $(MAKE) --no-print-directory RATE_COPY=$(SBOX)/rtl MASK_COPY=$(SBOX)/rtl \
+                  RATE_MARGIN_LEAST=24 RATE_MARGIN_COPIES= \
                   RATE_RELEASE=release_2_0 RATE_TESTS=$(SBOX)/rate_tests RATE_MARGIN=$(SBOX)/rate_margin \
                   MASK_BYTES=$(SBOX)/mask_bytes FAULT_COPY=$(SBOX)/rtl FAULT_WORK=$(SBOX)/faults
 
@@ -155,5 +185,5 @@ SBOX_TESTS_MAKE = $(MAKE) --no-print-directory RATE_COPY=$(SBOX)/rtl MASK_COPY=$
 
 sbox-tests: $(SBOX)/rtl/done sbox-lane
 	$(SBOX_TESTS_MAKE) rate-tests rate-margin mask-bytes rate-top-fault-cases
-	$(SBOX_MAKE) check-duplicate
+	$(SBOX_SYNTH_MAKE) check-duplicate
 	BUILD_DIR=$(CURDIR)/$(SBOX)/duplicate_fault sh tests/duplicate_fault/run.sh $(SBOX_LANE)/synth/synth.v

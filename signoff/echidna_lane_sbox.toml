@@ -6,11 +6,12 @@
 include = "signoff/echidna_lane.limits.toml"
 design  = "designs/echidna_lane_sbox.json"
 
-# The design is the copy of the RTL with the egress, admission and S-box
-# patches that make writes, with the bench copy of release 1.3. The lane is
-# built through its own stages from that copy and then taken to the updated
-# kit by the kit-update ECO, and its synthesis is the reference of the
-# equivalence check.
+# The design is the copy of the RTL with the egress, admission, fix and
+# S-box patches that make writes, with the bench copy that carries the
+# admission and kept-slot rules of release 2.0. The lane is built through
+# its own stages from the copy without the fix patch, taken to the updated
+# kit by the kit-update ECO and given the kept-slot fix by a functional ECO,
+# and the fixed copy's synthesis is the reference of the equivalence check.
 [vars]
 lane_build = "build/eco/sbox/echidna_lane"
 eco_build  = "build/eco/sbox/echidna_lane_eco"
@@ -51,9 +52,9 @@ rcx       = "build/kit/rcx/IHP_rcx_patterns.rules"
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/eco/echidna_lane_rate/final/final.def"
+start  = "build/eco/echidna_lane/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0's lane is built anew from the patched RTL, and must keep release 1.3's ports, pin shapes, pin order and outline so that the four instances at the top keep their shape"
+reason = "release 2.0's lane is built anew from the patched RTL, and must keep the ports, pin shapes, pin order and outline of the lane after the kit-update ECO, which every later release kept, so that the four instances at the top keep their shape"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

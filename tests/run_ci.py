@@ -86,22 +86,22 @@ STEPS = [
     Step("egress margin of release 1.2", 8, 45, (EGRESS_FAULTS,), "make egress-rtl && make egress-margin"),
     Step("egress margin over the top runs", 8, 100, (EGRESS_FAULTS,), "make egress-margin-survey"),
 
-    # Release 1.3: the sign-off benches of the lane and the top on the copies
-    # with the admission patch, the lane's with its bench patch, the rate
-    # after K1 loads and input gaps, and the lane's mask bytes. The copies
-    # and the updated kit, whose corners both configurations name, are made
-    # once, before the steps that read them.
+    # Release 1.3: the rate after K1 loads and input gaps, and the lane's mask
+    # bytes, on the copies with the admission patch. The copies and the
+    # updated kit, whose corners the configurations of release 2.0 name, are
+    # made once, before the steps that read them.
     Step(RATE_COPIES, 1, 5, (), "make kit-update rate-lane-rtl rate-lane-bench rate-top-rtl"),
-    Step("signoff lane bench of release 1.3", 4, 340, (RATE_COPIES,),
-         f"signoff run signoff/echidna_lane_rate_eco.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane_rate"),
-    Step("signoff top bench of release 1.3", 8, 450, (RATE_COPIES,),
-         f"signoff run signoff/echidna_ce_rate_eco.toml --only {SIGNOFF_GROUPS} -j 8 --out build/ci/signoff_ce_rate"),
     Step("rate after K1 loads of release 1.3", 4, 100, (RATE_COPIES, EGRESS_FAULTS), "make rate-tests"),
     Step("mask bytes of release 1.3", 4, 120, (RATE_COPIES,), "make mask-bytes"),
 
     # Release 2.0: the sign-off benches of both levels on the copy with the
-    # S-box patch as well, the lane's with release 1.3's bench patch.
-    Step(SBOX_COPIES, 1, 5, (RATE_COPIES,), "make sbox-rtl"),
+    # fix and S-box patches as well, the lane's with both bench patches, the
+    # K1 load times under full-rate traffic (release 1.3.1 must fail) and the
+    # hand-written cases of the reset-domain check.
+    Step(SBOX_COPIES, 1, 5, (RATE_COPIES,), "make sbox-rtl fixes-rtl fixes-bench"),
+    Step("K1 load time under full rate", 4, 240, (SBOX_COPIES,), "make k1-load-time"),
+    Step("reset-domain check cases", 1, 5, (RATE_COPIES,),
+         "sh tests/check_reset_domains_negative.sh build/ci/reset_domains"),
     Step("signoff lane bench of release 2.0", 4, 170, (SBOX_COPIES,),
          f"signoff run signoff/echidna_lane_sbox.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane_sbox"),
     Step("signoff top bench of release 2.0", 8, 380, (SBOX_COPIES,),
