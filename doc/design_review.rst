@@ -20,7 +20,11 @@ specifications. R22 was found in simulation of the top level while the
 margin of R19 was derived, and release 1.3 closes it. R23 to R27 come from
 a review of that change by a reviewer who was given only the requirements
 and the changed specifications, and R28 to R32 from a review of release
-2.0's S-box, held in the same way.
+2.0's S-box, held in the same way. R33 and R34 are defects of release
+1.3.1, found by top-level runs and by reading the reset crossings, which
+release 2.0 fixes, and R35 to R40 come from a review of those fixes by a
+reviewer who was given only the requirements and the changed
+specifications.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -373,3 +377,87 @@ records.
      - ``model/test_leakage.py``, which checks the model against the SM4
        S-box over all sharings, and ``make sbox-bench``, which compares the
        RTL's registers with the model
+   * - R33
+     - Under full-rate traffic a lane released its kept slot in its own turn
+       whenever no write was buffered, which between two writes of a load
+       it always was, a waiting block took the slot, and the next write then
+       withheld ``in_ready`` for every slot until another slot finished. Of
+       800 K1 loads at random points of the stream, 31 took over 400 cycles,
+       up to 450.
+     - high
+     - The slot stays kept until the write of round 31 (ECHIDNA-CE
+       Interface Specification, Section 11.5).
+     - ``tests/k1_load_time`` (release 1.3.1 must fail, release 2.0 passes
+       with at most 320), the lane testbench's ``keyload`` run with the
+       patched predictor
+   * - R34
+     - ``ring_rst_n`` cleared the core copy of the enables and the core
+       sides of both handshakes between ``clk`` edges, and ``rst_n`` the
+       ring sides and the snapshot between ``ring_clk`` edges, while the
+       counts, the ingress's refusal registers, ``key_ready``,
+       ``ring_out_data`` and ``pending_clear`` sampled them. A count could
+       be left half cleared and a unit counted as refused without being
+       refused.
+     - high
+     - Each pin reaches the other domain through a two-flop synchronizer
+       used as a synchronous clear, and the target of each handshake
+       uses a capture register only when the synchronized source reset
+       stayed high (ECHIDNA-CE Block Specification, Section 6.2).
+     - ``make reset-domains`` (105 violations on the earlier tops, none on
+       release 2.0's final netlist), ``tests/handshake_reset``
+   * - R35
+     - After a ring reset of a few microseconds, the core had held its
+       status request through the reset, and the ring took the data loaded
+       before it as the first snapshot, with ``STATUS[2]`` set: a read
+       returned ``STATUS`` 0x0004 with the core seeded. After a long core
+       reset the core likewise took an enable written 0 during the reset.
+     - high
+     - While the target's domain is in reset the source holds its request
+       low and keeps loading the held data.
+     - ``tests/handshake_reset``, whose runs with resets of up to 3 us fail
+       on a value used more than 1 us after the source held it
+   * - R36
+     - A core reset within the three cycles between the core's capture of a
+       transfer and its use dropped a count clear that the ring had already
+       handed over, against the statement that a clear not yet received is
+       applied after the release.
+     - medium
+     - Either reset now discards a clear that the core has not yet
+       received (ECHIDNA-CE Interface Specification, Sections 7.4 and 9),
+       which also holds for a clear handed over before a core reset.
+     - Not covered by a test. The reviewer's bench of the ring slice showed
+       the clear discarded in 100 of 100 trials.
+   * - R37
+     - After a core reset of 100 ns the ring side of the status handshake
+       could still acknowledge the last transfer, and the core, whose
+       acknowledge synchronizer restarts at 0, raised a new request on it.
+     - medium
+     - The acknowledge crosses inverted, so the source takes it as high
+       after its own reset and starts only once it has seen it low.
+     - ``tests/handshake_reset``, which fails on a request that rises while
+       the acknowledge is high
+   * - R38
+     - The other domain takes a reset at the third or fourth of its clock
+       edges after the pin falls, two synchronizer stages and the register
+       that takes the clear, not in one or two cycles as written.
+     - medium
+     - Both specifications give the third or fourth edge, and that a first
+       header beat accepted in those cycles still sees its enable.
+     - Not covered by a test. The reviewer's bench counted 3 edges in 60 of
+       60 phases in both directions.
+   * - R39
+     - The age of a snapshot omitted the crossing of the transfer that
+       carries a change which just missed the one before, about 830 ns,
+       not 630.
+     - low
+     - Block Specification 4.5 derives 550 ns for the enables and 830 ns
+       for the snapshot.
+     - Not covered by a test
+   * - R40
+     - A lane keeps its slot from the first free turn after a write is
+       buffered, not always from the first write of a load, since a write
+       can be made in a read cycle that no block needs before a free turn
+       comes.
+     - low
+     - The specifications state the rule of Section 11.5.
+     - The lane testbench, which predicts ``in_ready`` from that rule

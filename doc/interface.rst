@@ -366,9 +366,9 @@ K2          idle or streaming                       exactly 291
 ==========  ======================================  ===============
 
 A streaming lane writes a round key only in a read cycle that no block
-needs, and keeps one slot empty from the first write of the load to the
-last (Section 11.5), so the K1 time under traffic depends on the slot
-pattern of the lanes. K2 is expanded into the tweak SRAMs and does not wait for the lanes.
+needs, and keeps one slot empty from the first free turn after the load's
+first write is buffered to its write of round 31 (Section 11.5), so the K1
+time under traffic depends on the slot pattern of the lanes. K2 is expanded into the tweak SRAMs and does not wait for the lanes.
 
 5 Seed port
 ===========
@@ -498,8 +498,9 @@ A write to ``CTX_ENABLE`` takes effect in the core within 1 us, and so does a
 clear of a count. A read returns a snapshot that is at most 1 us old, so a
 read shortly after a clear can still return the old count. A clear is kept
 until a transfer has carried it to the core, so no clear is lost, except that
-a ring reset discards a clear that the core has not yet received. A count
-cleared up to about 1 us before a ring reset can therefore keep its old value.
+either reset discards a clear that the core has not yet received. A count
+cleared up to about 1 us before a ring reset can therefore keep its old
+value, and after a core reset every count starts at 0.
 Of several writes to ``CTX_ENABLE`` within 1 us the core takes the last, and
 it may not see the values between. A clear and an alarm in the same core cycle
 are applied with the clear first, and the count then reads 1.
@@ -528,8 +529,8 @@ In functional mode both ``test_mode`` and ``scan_en`` must be held at 0.
 ``rst_n`` resets the core and ``ring_rst_n`` the ring side. Both are
 asserted asynchronously and released through synchronizers, and each must
 be held low for at least 100 ns. Each acts in the other domain only at that
-domain's clock edges, from one or two cycles after its pin falls to two
-cycles after it rises. The two may be released in either order and
+domain's clock edges, from the third or fourth edge after its pin falls to
+the second or third edge after it rises. The two may be released in either order and
 at any time relative to each other. Each output below is low while its
 reset pin is low, in the cycle of its clock in which the pin rises and in the
 two cycles after it.
@@ -547,17 +548,17 @@ Output               Reset           Note
 
 A ring reset alone clears ``CTX_ENABLE``, discards a clear of a count that
 the core has not yet received (Section 7.4) and disables all contexts in the
-core. A first header beat accepted in the one or two ``clk`` cycles before
-the core's copy is cleared still sees its context's enable. Units already
+core. A first header beat accepted in the three or four ``clk`` cycles from
+the fall of ``ring_rst_n`` still sees its context's enable. Units already
 accepted complete with what they sampled, and the keys,
 the seeding, the counts and an egress fault are kept. ``STATUS`` reads 0
 until the core reports again, and ``STATUS[3]`` then reads 1 again. A core reset alone loses all units in
 flight, so ``m_axis`` can stop in the middle of a unit, and clears the keys,
 the seeding, the counts and an egress fault. ``CTX_ENABLE`` keeps its value
-and is sent to the core again, and so is a clear of a count that the core
-had not yet received, which then clears the count after the release. The
-snapshot is cleared one or two ``ring_clk`` cycles after ``rst_n`` falls,
-so a read returns either the snapshot from before the reset or 0. Before the keys of a context are loaded again after 20 new
+and is sent to the core again, and a clear of a count that the core has not
+yet received is discarded. The snapshot is cleared at the third or fourth
+``ring_clk`` edge after ``rst_n`` falls, so a read returns either the
+snapshot from before the reset or 0. Before the keys of a context are loaded again after 20 new
 seed words, software must clear its bit in ``CTX_ENABLE`` (Section 4.3).
 After either reset the core reports again, and ``CTX_ENABLE`` reaches the
 core, within 1 us of the later release.
@@ -823,10 +824,12 @@ or an input gap          170 or 180 cycles until its input pauses   most 160 cyc
 =========================
 
 Release 2.0 replaces the sharing of the masked S-box in every lane and in
-the shared round unit (ECHIDNA-CE Block Specification, Section 3.2.2). The
-function of every port, the latency, the rate, the register addresses and
-the rules of the host, key, seed and ring ports are unchanged. The changes
-against release 1.3 are listed below.
+the shared round unit (ECHIDNA-CE Block Specification, Section 3.2.2), and
+it fixes two defects of release 1.3.1: K1 loads under full-rate traffic
+that took longer than Section 4.4 allows, and resets whose assertion
+reached registers of the other reset between their clock edges. The
+function of every port, the latency, the rate and the register addresses
+are unchanged. The changes against release 1.3 are listed below.
 
 =========================  ==========================================  ==========================================
 Item                       Release 1.3                                 Release 2.0
@@ -836,4 +839,10 @@ Fresh bits of S-box k      ``mask_data[14k+13:14k]``, all registered   ``mask_da
                                                                        (Section 11.4)
 Key shares of a load       not specified                               shares 1 and 2 uniform, independent of the
                                                                        key and new for every load (Section 4.2)
+Kept slot of a key load    released in its turn whenever no write is   kept until the write of round 31 (Section
+                           buffered, so a K1 load under full-rate      11.5), K1 loads within 400 cycles
+                           traffic took up to about 450 cycles         (Section 4.4)
+A reset in the other       clears the crossings and the other          acts there at that domain's clock edges,
+domain                     domain's copies at once                     from the third or fourth edge after the
+                                                                       pin falls (Section 9)
 =========================  ==========================================  ==========================================

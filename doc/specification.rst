@@ -254,8 +254,8 @@ patterns of 33, 34 and 36 cycles a block. Input gaps of 32 to 36 cycles are
 the hardest to settle from, and a gap costs no block beyond the ones that it
 withholds.
 
-A K1 load keeps one slot of every lane empty from its first write to its
-last (Section 3.4). In the model, a slot kept empty for the whole of a 294
+A K1 load keeps one slot of every lane empty from the first free turn
+after its first write is buffered to its last write (Section 3.4). In the model, a slot kept empty for the whole of a 294
 to 400-cycle expansion costs a lane two or three blocks, and nothing after
 the load ends.
 
@@ -591,7 +591,8 @@ word, and its held flag clears at the end of that cycle. The margin of a
 result is the number of cycles from that cycle to the arrival of the same
 lane's next result. A result that arrives in the freeing cycle still finds
 the flag set and is an overrun, so the margin must be at least 1. It is at
-least 4 under any input, and legal traffic reaches 4.
+least 4 under any input. Legal traffic reached 4 in releases 1.2 and 1.3,
+and in release 2.0 no traffic that the tests drive comes under 19.
 
 The blocks of a unit are numbered k, and block k goes to lane k mod 4. I(k)
 is the cycle in which the ingress reads the first word of block k, t(k) the
@@ -681,8 +682,15 @@ and of every top-level test, and fails on any overrun under legal traffic
 or on any margin below 4. On release 1.3 the same checks run with the
 directed run's K1 load at 1,875 cycles, where a lane is late enough to
 give the least margin of exactly 4, and the copy whose drain rests after
-every block leaves a margin of 2 there. The commands and figures are given
-in the tests' documentation.
+every block leaves a margin of 2 there. Release 2.0's lanes keep their slot
+for a whole K1 load, and a load no longer made one lane late enough behind
+the others in any run. Its directed run gives 24, the sweeps of K1 load
+times give no less than 24 for single loads and 22 for pairs and triples,
+and the least over the top-level tests is 19 (the top testbench's order
+run). The bad copies neither overrun nor come under 4 there, so release
+2.0 runs the directed run and the monitor without them, and they run on
+release 1.3. The commands and
+figures are given in the tests' documentation.
 
 4.3 Shared masked round unit
 ----------------------------
@@ -818,9 +826,11 @@ and each side takes one cycle of its clock to respond. One transfer
 therefore takes about 2 x (30 + 10) + 2 x (150 + 50) = 480 ns. The
 receiving side uses the data three cycles after it takes it (Section 6.2),
 30 ns in the core and 150 ns in the ring. A change that just misses a
-transfer is carried by the next one, so an enable or a clear takes effect
-in the core, and a snapshot reaches the ring, within 480 + 150 = 630 ns,
-inside the 1 us that the interface allows.
+transfer waits up to 480 ns for the next one, whose request then takes up
+to 150 + 50 ns to be taken in the ring and 150 ns more to be used, or 30 +
+10 + 30 ns in the core. An enable or a clear therefore takes effect in the
+core within about 550 ns, and a snapshot is at most about 830 ns old, inside
+the 1 us that the interface allows.
 
 A clear and an alarm in the same core cycle are applied with the clear
 first. The count then reads 1.
@@ -888,30 +898,36 @@ What a reset of one domain alone does is listed below.
 Reset            Clears                                          Keeps
 ===============  ==============================================  ==============================================
 ``ring_rst_n``   at once the ring registers (``CTX_ENABLE``,     the core state, including the valid bits,
-                 the snapshot copy and the pending clears) and   the counts, the core sides of both
-                 the ring sides of both handshakes, and at the   handshakes and the units already accepted,
-                 ``clk`` edges one or two cycles later the       which complete with what they sampled
-                 core copy of the enables
-``rst_n``        at once all core state (buffers, lanes, valid   ``CTX_ENABLE`` and the pending clears in the
-                 bits, in-flight flags, generators, counts and   ring registers, which are sent to the core
-                 the core sides of both handshakes), and at      again, and the ring sides of both
-                 the ``ring_clk`` edges one or two cycles        handshakes
-                 later the snapshot, which reads 0 until the
-                 core reports again
+                 the snapshot copy and the pending clears) and   the counts and the units already accepted,
+                 the ring sides of both handshakes, and from     which complete with what they sampled
+                 the third or fourth ``clk`` edge after the
+                 fall the core copy of the enables and the
+                 core's request of the status handshake
+``rst_n``        at once all core state (buffers, lanes, valid   ``CTX_ENABLE`` in the ring registers, which
+                 bits, in-flight flags, generators, counts and   is sent to the core again
+                 the core sides of both handshakes), and from
+                 the third or fourth ``ring_clk`` edge after
+                 the fall the snapshot, which reads 0 until
+                 the core reports again, and the ring's
+                 request of the enable handshake, which
+                 discards a clear that the core has not yet
+                 received
 ===============  ==============================================  ==============================================
 
 A ring reset therefore disables every context in the core, and after a core
 reset the ring slice resends the enables. The two copies of the enables
 always converge, whichever reset is applied and in whichever order the two
-are released. The cleared state lasts for as long as the pin is low and two
-cycles of the other clock after it rises.
+are released. The cleared state lasts for as long as the pin is low and two or
+three cycles of the other clock after it rises.
 
 No register sees, between its own clock edges, a change made by a reset
 that does not also clear that register, except the first stage of a
-synchronizer and the capture register of a handshake. Each handshake
-resumes on its own after a reset of either side, because the side in reset
-holds its request or acknowledge low and the other side then completes its
-phase or waits. The source's reset clears the held data at any moment, so
+synchronizer and the capture register of a handshake. While the target's
+domain is in reset, the source holds its request low and keeps loading the
+held data, so the first transfer after the release carries data of that
+time. After its own reset the source takes the acknowledge as high and
+starts only once it has seen it low, so no transfer starts on an
+acknowledge of the one before. The source's reset clears the held data at any moment, so
 the receiving side takes it into a capture register, which can go
 metastable, and uses it at the third edge after only if the other domain's
 synchronized reset was high at every edge in between. A reset that falls
@@ -1530,3 +1546,17 @@ The design has the following known limits and weaknesses:
   that overlap a K1 load's expansion are not held to that limit, because
   the rate is specified with keys loaded, and one took 2,088 cycles in the
   run with input gaps.
+* A lane keeps its slot for a key load until a write of round 31 is made
+  (Section 3.4). It relies on the shared round unit writing every load in
+  full and in order. A lane whose last write was of another round would
+  keep one slot empty, four blocks in 160 cycles, until the next load or
+  reset.
+* The rule of Section 6.2 is checked on the final netlist of the top, not
+  proved. The check judges the assertion of each reset, not its release,
+  takes each lane as one register behind its ``rst_n`` pin and does not
+  judge SRAM inputs, whose contents are undefined after a reset. That a
+  capture register settles within the two edges before its value is used,
+  and that a reset shorter than one period of the receiving clock (below
+  the 100 ns minimum) can let an unstable capture through, rest on
+  reasoning and on a bench of the handshake alone under random resets, not
+  on a simulation of metastability.

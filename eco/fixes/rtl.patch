@@ -79,7 +79,13 @@
  
 --- a/rtl/echidna_ring_handshake.sv
 +++ b/rtl/echidna_ring_handshake.sv
-@@ -15,6 +15,7 @@
+@@ -10,11 +10,13 @@
+ 
+   input  logic             source_clk,
+   input  logic             source_rst_n,
++  input  logic             target_running,
+   input  logic [WIDTH-1:0] source_data,
+   output logic             source_taken,
  
    input  logic             target_clk,
    input  logic             target_rst_n,
@@ -87,7 +93,12 @@
    output logic [WIDTH-1:0] target_data,
    output logic             target_strobe
  );
-@@ -31,6 +32,11 @@
+@@ -27,17 +29,26 @@
+   logic             request_seen;
+   logic             acknowledge;
+   logic             acknowledge_seen;
++  logic             acknowledge_seen_n;
+   logic [WIDTH-1:0] held_data;
    logic             request_clk;
    logic             held_clk;
    logic             acknowledge_clk;
@@ -99,7 +110,48 @@
  
    // A new transfer starts as soon as the last one has ended
    assign source_taken = ~request & ~acknowledge_seen;
-@@ -84,8 +90,7 @@
+ 
++  // While the target's domain is in reset the request is held low and the
++  // held data follows the source, so that the first transfer after the
++  // target's release carries data of that time.
+   echidna_clock_gate u_request_gate (
+     .clk       (source_clk),
+-    .enable    (request ~^ acknowledge_seen),
++    .enable    ((request ~^ acknowledge_seen) | ~target_running),
+     .test_en   (test_en),
+     .gated_clk (request_clk)
+   );
+@@ -46,7 +57,7 @@
+     if (!source_rst_n) begin
+       request <= 1'b0;
+     end else begin
+-      request <= ~request;
++      request <= ~request & target_running;
+     end
+   end
+ 
+@@ -66,13 +77,18 @@
+     end
+   end
+ 
++  // The acknowledge crosses inverted, so that after the source's own reset
++  // it counts as high and no transfer starts before the target has dropped
++  // the acknowledge of the last one.
+   echidna_sync u_acknowledge_sync (
+     .clk   (source_clk),
+     .rst_n (source_rst_n),
+-    .d     (acknowledge),
+-    .q     (acknowledge_seen)
++    .d     (~acknowledge),
++    .q     (acknowledge_seen_n)
+   );
+ 
++  assign acknowledge_seen = ~acknowledge_seen_n;
++
+   // --------------------------------------------------------------------------
+   // Target side
+   // --------------------------------------------------------------------------
+@@ -84,8 +100,7 @@
      .q     (request_seen)
    );
  
@@ -109,7 +161,7 @@
  
    echidna_clock_gate u_acknowledge_gate (
      .clk       (target_clk),
-@@ -102,4 +107,40 @@
+@@ -102,4 +117,40 @@
      end
    end
  
@@ -189,7 +241,7 @@
        snapshot  <= '0;
        reporting <= 1'b0;
      end else begin
-@@ -278,29 +275,31 @@
+@@ -278,29 +275,33 @@
    echidna_ring_handshake #(
      .WIDTH (ENABLE_WIDTH)
    ) u_enable_crossing (
@@ -205,6 +257,7 @@
 +    .test_en        (test_en),
 +    .source_clk     (ring_clk),
 +    .source_rst_n   (ring_rst_n),
++    .target_running (core_rst_ring_n),
 +    .source_data    ({ctx_enable_ring, pending_clear}),
 +    .source_taken   (enable_taken),
 +    .target_clk     (clk),
@@ -229,6 +282,7 @@
 +    .test_en        (test_en),
 +    .source_clk     (clk),
 +    .source_rst_n   (rst_n),
++    .target_running (ring_rst_core_n),
 +    .source_data    (status_source),
 +    .source_taken   (),
 +    .target_clk     (ring_clk),
@@ -239,7 +293,7 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -312,15 +311,19 @@
+@@ -312,15 +313,19 @@
    logic [4:0]  count_clear;
    logic        core_enable_clk;
  

@@ -26,6 +26,7 @@ module echidna_handshake_reset_tb;
   logic source_rst_n;
   logic target_rst_n;
   logic source_running;
+  logic target_running;
   logic [WIDTH-1:0] source_data = 16'h0001;
   logic source_taken;
   logic [WIDTH-1:0] target_data;
@@ -54,6 +55,7 @@ module echidna_handshake_reset_tb;
   echidna_reset_sync u_source_reset (.clk(source_clk), .rst_n(source_pin), .test_mode(1'b0), .sync_rst_n(source_rst_n));
   echidna_reset_sync u_target_reset (.clk(target_clk), .rst_n(target_pin), .test_mode(1'b0), .sync_rst_n(target_rst_n));
   echidna_sync u_running (.clk(target_clk), .rst_n(target_rst_n), .d(source_pin), .q(source_running));
+  echidna_sync u_target_running (.clk(source_clk), .rst_n(source_rst_n), .d(target_pin), .q(target_running));
 
   echidna_ring_handshake #(.WIDTH(WIDTH)) dut (.*);
 
@@ -97,11 +99,25 @@ module echidna_handshake_reset_tb;
   end
 
   // Values read here are those before the edge
+  // Age of a committed value: the source counts up every cycle from 1 to
+  // 0xffff, and a value used more than 1 us after the source held it was
+  // kept through a reset of the target.
+  int stale_commits = 0;
+  int early_requests = 0;
+  int age_cycles;
+
   always @(posedge target_clk) begin
     if (target_rst_n && target_strobe) begin
       commits++;
       if (quiet)
         quiet_commits++;
+      age_cycles = (int'(source_data) - int'(target_data) + 65535) % 65535;
+      if (target_data != '0 && age_cycles * source_period > 1000.0) begin
+        errors++;
+        stale_commits++;
+        if (errors <= 5)
+          $display("ERROR [%0t] committed a value %0.1f ns old", $realtime, age_cycles * source_period);
+      end
       if (target_data == '0) begin
         errors++;
         cleared_commits++;
@@ -131,6 +147,15 @@ module echidna_handshake_reset_tb;
     if (!target_rst_n)
       unsafe_pipe = '0;
   end
+
+  // A request must not rise while the target still acknowledges the last one
+  always @(posedge dut.request)
+    if (dut.acknowledge === 1'b1) begin
+      errors++;
+      early_requests++;
+      if (errors <= 5)
+        $display("ERROR [%0t] request rose while the acknowledge was high", $realtime);
+    end
 
   // Independent random resets, then a quiet time in which transfers must resume
   initial begin
@@ -163,8 +188,9 @@ module echidna_handshake_reset_tb;
       errors++;
       $display("ERROR no commit after the last reset");
     end
-    $display("commits %0d, after the last reset %0d, unsafe captures %0d (dropped %0d), cleared value committed %0d, unsafe committed %0d, errors %0d",
-             commits, quiet_commits, unsafe_captures, unsafe_dropped, cleared_commits, unsafe_commits, errors);
+    $display("commits %0d, after the last reset %0d, unsafe captures %0d (dropped %0d), cleared value committed %0d, unsafe committed %0d, stale committed %0d, early requests %0d, errors %0d",
+             commits, quiet_commits, unsafe_captures, unsafe_dropped, cleared_commits, unsafe_commits, stale_commits,
+             early_requests, errors);
     if (errors == 0)
       $display("handshake_reset: PASS");
     else

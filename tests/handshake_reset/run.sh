@@ -6,8 +6,9 @@
 
 # Usage: run.sh RTL_DIR BUILD_DIR
 # Both directions of the ring slice's crossings, and equal clocks, with
-# resets of 100 to 300 ns on either side, must commit no cleared or unstable
-# capture and must resume after the last reset. With the qualification
+# resets of 100 to 300 ns on either side, and of up to 3 us, must commit no
+# cleared, unstable or stale capture, must raise no request on a high
+# acknowledge and must resume after the last reset. With the qualification
 # forced off the bench must report errors.
 set -eu
 
@@ -41,6 +42,11 @@ for seed in 1 2 3 4; do
                   "+source_period=40 +target_period=40"; do
         name="seed${seed}_$(echo "$clocks" | tr -dc '0-9_' | tr -s '_')"
         run "$name" +seed=$seed $clocks
+        grep -qx 'handshake_reset: PASS' "$build/$name.log" || status=1
+    done
+    for clocks in "+source_period=10 +target_period=50" "+source_period=50 +target_period=10"; do
+        name="seed${seed}_long_$(echo "$clocks" | tr -dc '0-9_' | tr -s '_')"
+        run "$name" +seed=$seed $clocks +max_reset=3000 +resets=1000
         grep -qx 'handshake_reset: PASS' "$build/$name.log" || status=1
     done
     run "seed${seed}_unqualified" +seed=$seed +source_period=50 +target_period=10 +no_qualify
