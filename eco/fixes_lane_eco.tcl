@@ -88,9 +88,30 @@ for {set bit 0} {$bit < 5} {incr bit} {
     lappend round [tap [pin_net [register_inst "kw_addr_q\\\[$bit\\\]\$_DFF_PN0_"] Q]]
 }
 
-# A write is made exactly when the key SRAMs' write enable is high.
-set kw_write [tap [pin_net [register_inst u_key_sram0.u_macro] A_WEN]]
+# A write is made exactly when the key SRAMs' write enable is high. The
+# signal is taken ahead of the buffers and inverters at the SRAM pins,
+# whose slew limit of 0.6 ns an extra load on the pin's own net broke, and
+# an inverter of the ECO's own restores its sense.
 lassign [mean_point [list $reserve_valid $in_ready]] x y
+set kw_write [pin_net [register_inst u_key_sram0.u_macro] A_WEN]
+set inverted 0
+while {[set driver [net_driver $kw_write]] ne "NULL"} {
+    set cell [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $cell]} {
+        set kw_write [pin_net $driver A]
+    } elseif {[string match sg13g2_inv_* $cell]} {
+        set kw_write [pin_net $driver A]
+        set inverted [expr {!$inverted}]
+    } else {
+        break
+    }
+}
+set kw_write [tap $kw_write]
+if {$inverted} {
+    set write_net [eco_net eco_fix_write]
+    eco_cell eco_fix_write_inv sg13g2_inv_1 [list A $kw_write Y $write_net] $x $y
+    set kw_write $write_net
+}
 
 # ------------------------------------------------------------------------------
 # Open load

@@ -91,7 +91,9 @@ rate-tests: $(RATE_COPY)/done $(EGRESS)/rtl/done
 # arrangement that the load gave release 1.3, and its directed run's least
 # margin is 24 (RATE_MARGIN_LEAST). The bad copies then neither overrun nor
 # come under 4, so release 2.0 runs the directed run and the survey alone
-# (RATE_MARGIN_COPIES empty), and the copies run on release 1.3.
+# (RATE_MARGIN_COPIES empty), and the copies run on release 1.3. A scan of
+# load times for the extra_last case found 1,845 to 1,848 and 1,973 to 1,976
+# to give the case's condition on release 2.0 (RATE_EXTRA_LAST).
 RATE_MARGIN        ?= build/rate_margin
 RATE_MARGIN_LOAD   := +load_at=1875
 RATE_MARGIN_LEAST  ?= 4
@@ -116,8 +118,9 @@ rate-margin: $(RATE_COPY)/done
 	cp -r tb $(RATE_MARGIN)/survey
 	patch -s -p1 -d $(RATE_MARGIN)/survey < eco/egress/tests.patch
 	$(PYTHON) tests/egress_margin/survey.py --rtl $(RATE_COPY) --fault-tests $(RATE_MARGIN)/survey/tests \
-		--build $(RATE_MARGIN)/survey/runs --jobs 2 --run-args 'egress margin=$(RATE_MARGIN_LOAD)' \
-		--run-args 'egress extra_last=+case=extra_last +load_delay=1794'
+		--build $(RATE_MARGIN)/survey/runs --jobs 2 \
+		--run-args 'egress margin=$(RATE_MARGIN_LOAD) +expect_margin=$(RATE_MARGIN_LEAST)' \
+		--run-args 'egress extra_last=+case=extra_last +load_delay=$(RATE_EXTRA_LAST)'
 
 # The bad copies, in the folders that rate-margin made
 .PHONY: rate-margin-copies

@@ -200,7 +200,8 @@ rate-top-checks: $(RATE_TOP)/final/final.gds $(RATE_TOP_ANTENNAS)/passed rate-to
 # block no longer gives with the spare mask bytes, so it runs with the load
 # 1,794 cycles after the first block. A scan of load times found only 1,788
 # to 1,800 to give the case's condition on release 1.3.
-RATE_CASE_ARGS_extra_last := +load_delay=1794
+RATE_EXTRA_LAST           ?= 1794
+RATE_CASE_ARGS_extra_last  = +load_delay=$(RATE_EXTRA_LAST)
 
 # The copy under test and the folder of its runs. Release 2.0 runs the same
 # cases on its own copy (eco/sbox.mk).

@@ -177,7 +177,7 @@ sbox-flat: sbox-top
 # release 1.3 on release 2.0's copy, with their own folders and log names,
 # and the duplicate-datapath checks on release 2.0's lane netlist.
 SBOX_TESTS_MAKE = $(MAKE) --no-print-directory RATE_COPY=$(SBOX)/rtl MASK_COPY=$(SBOX)/rtl \
-                  RATE_MARGIN_LEAST=24 RATE_MARGIN_COPIES= \
+                  RATE_MARGIN_LEAST=24 RATE_MARGIN_COPIES= RATE_EXTRA_LAST=1846 \
                   RATE_RELEASE=release_2_0 RATE_TESTS=$(SBOX)/rate_tests RATE_MARGIN=$(SBOX)/rate_margin \
                   MASK_BYTES=$(SBOX)/mask_bytes FAULT_COPY=$(SBOX)/rtl FAULT_WORK=$(SBOX)/faults
 
