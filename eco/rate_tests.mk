@@ -173,13 +173,15 @@ slot-model:
 	! $(PYTHON) -m model.slot_pattern --spares 0
 
 # The masks of every block against the oldest unused bytes, on the lane of
-# release 1.3. Release 1.2's lane, a copy that loads the spares one byte
+# release 1.3, or with +open_load (MASK_BYTES_ARGS) on release 2.0's, whose
+# kept slot lasts the whole load. Release 1.2's lane, a copy that loads the spares one byte
 # lower, and a copy whose low split bytes take the spares in every cycle
 # that the register moves (the surviving mutant 103 of the lane's sign-off
 # draw) must fail.
-MASK_BYTES     ?= build/mask_bytes
-mask_bytes_run  = RTL_DIR=$(CURDIR)/$(MASK_BYTES)/$(1) BUILD_DIR=$(CURDIR)/$(MASK_BYTES)/$(1)_bench \
-                  sh tests/mask_bytes/run.sh > $(MASK_BYTES)/$(1).log 2>&1
+MASK_BYTES      ?= build/mask_bytes
+MASK_BYTES_ARGS ?=
+mask_bytes_run   = RTL_DIR=$(CURDIR)/$(MASK_BYTES)/$(1) BUILD_DIR=$(CURDIR)/$(MASK_BYTES)/$(1)_bench \
+                   sh tests/mask_bytes/run.sh $(MASK_BYTES_ARGS) > $(MASK_BYTES)/$(1).log 2>&1
 
 mask-bytes: $(MASK_COPY)/done
 	rm -rf $(MASK_BYTES)

@@ -108,9 +108,8 @@ SBOX_SYNTH_MAKE     = $(MAKE) --no-print-directory LANE_BUILD=$(SBOX_LANE) LANE_
 .PHONY: sbox-lane sbox-top
 
 sbox-lane: $(SBOX)/rtl/done $(SBOX_BASE)/rtl/done $(LANE_BUILD)/synth/synth.v
-	$(SBOX_MAKE) lane lane-eco
+	$(SBOX_MAKE) lane lane-eco fixes-lane-eco
 	$(SBOX_SYNTH_MAKE) $(SBOX_LANE)/synth/synth.v
-	$(MAKE) --no-print-directory fixes-lane-eco
 
 sbox-top: sbox-lane
 	$(SBOX_MAKE) ce ce-eco
@@ -177,7 +176,7 @@ sbox-flat: sbox-top
 # release 1.3 on release 2.0's copy, with their own folders and log names,
 # and the duplicate-datapath checks on release 2.0's lane netlist.
 SBOX_TESTS_MAKE = $(MAKE) --no-print-directory RATE_COPY=$(SBOX)/rtl MASK_COPY=$(SBOX)/rtl \
-                  RATE_MARGIN_LEAST=24 RATE_MARGIN_COPIES= RATE_EXTRA_LAST=1846 \
+                  RATE_MARGIN_LEAST=24 RATE_MARGIN_COPIES= RATE_EXTRA_LAST=1846 MASK_BYTES_ARGS=+open_load \
                   RATE_RELEASE=release_2_0 RATE_TESTS=$(SBOX)/rate_tests RATE_MARGIN=$(SBOX)/rate_margin \
                   MASK_BYTES=$(SBOX)/mask_bytes FAULT_COPY=$(SBOX)/rtl FAULT_WORK=$(SBOX)/faults
 

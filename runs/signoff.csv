@@ -65,20 +65,20 @@ echidna_ce_rate_eco,timed_endpoints,34498
 echidna_ce_rate_eco,wire_length_um,3.7588e+06
 echidna_ce_sbox,bench_bits_per_kcycle,16000
 echidna_ce_sbox,bench_sboxes,4
-echidna_ce_sbox,cell_area_um2,575471
+echidna_ce_sbox,cell_area_um2,596745
 echidna_ce_sbox,core_area_um2,3.0933e+06
 echidna_ce_sbox,die_area_um2,1.4821e+07
-echidna_ce_sbox,excepted_endpoints,11300
+echidna_ce_sbox,excepted_endpoints,11260
 echidna_ce_sbox,exceptions,16
-echidna_ce_sbox,hold_slack_ns,0.149949
+echidna_ce_sbox,hold_slack_ns,0.15001
 echidna_ce_sbox,max_delays_ns,10
 echidna_ce_sbox,period_ns,10
-echidna_ce_sbox,power_mw,283.041
-echidna_ce_sbox,setup_slack_ns,0.893671
-echidna_ce_sbox,synth_cells,15871
+echidna_ce_sbox,power_mw,282.909
+echidna_ce_sbox,setup_slack_ns,0.614696
+echidna_ce_sbox,synth_cells,16244
 echidna_ce_sbox,throughput_per_sbox,4000
-echidna_ce_sbox,timed_endpoints,34434
-echidna_ce_sbox,wire_length_um,3.72707e+06
+echidna_ce_sbox,timed_endpoints,35298
+echidna_ce_sbox,wire_length_um,3.73949e+06
 echidna_lane,bench_cycles,4307
 echidna_lane,bench_lane_alarms,6
 echidna_lane,bench_lane_bits_per_kcycle,4000
@@ -177,6 +177,12 @@ echidna_lane_sbox,bench_lane_key_load_cycles,177
 echidna_lane_sbox,bench_lane_late_mask_rises,0
 echidna_lane_sbox,bench_lane_latency_cycles,164
 echidna_lane_sbox,bench_lane_mask_bytes_dropped,547
+echidna_lane_sbox,bench_lane_open_load_pauses,0
+echidna_lane_sbox,bench_lane_open_load_turns,0
+echidna_lane_sbox,bench_lane_paced_key_load_cycles,752
+echidna_lane_sbox,bench_lane_paced_key_load_pause_cycles,714
+echidna_lane_sbox,bench_lane_paced_load_open_pauses,13
+echidna_lane_sbox,bench_lane_paced_load_open_turns,29
 echidna_lane_sbox,bench_lane_pause_cycles,33
 echidna_lane_sbox,bench_lane_slot_waits,69
 echidna_lane_sbox,bench_lane_split_bits_consumed,36864
@@ -184,16 +190,16 @@ echidna_lane_sbox,bench_lane_split_bits_dropped,4352
 echidna_lane_sbox,bench_lane_split_bits_supplied,41504
 echidna_lane_sbox,bench_lane_steady_cycles,4032
 echidna_lane_sbox,bench_lane_steady_cycles_after_pause,546
-echidna_lane_sbox,bench_lane_withheld_turns,39
-echidna_lane_sbox,cell_area_um2,780658
+echidna_lane_sbox,bench_lane_withheld_turns,46
+echidna_lane_sbox,cell_area_um2,781003
 echidna_lane_sbox,core_area_um2,1.65355e+06
 echidna_lane_sbox,die_area_um2,1.71526e+06
 echidna_lane_sbox,excepted_endpoints,0
 echidna_lane_sbox,exceptions,4
 echidna_lane_sbox,hold_slack_ns,0.025799
 echidna_lane_sbox,period_ns,10
-echidna_lane_sbox,power_mw,64.6939
-echidna_lane_sbox,setup_slack_ns,0.556605
-echidna_lane_sbox,synth_cells,27945
-echidna_lane_sbox,timed_endpoints,37784
-echidna_lane_sbox,wire_length_um,4.06294e+06
+echidna_lane_sbox,power_mw,64.7145
+echidna_lane_sbox,setup_slack_ns,0.556565
+echidna_lane_sbox,synth_cells,28061
+echidna_lane_sbox,timed_endpoints,37790
+echidna_lane_sbox,wire_length_um,4.06651e+06

@@ -32,8 +32,11 @@ module echidna_lane_mask_tb;
 
   // kw_ready only shows that the write has been made, and the kept slot is
   // released in its own turn after that, so in_ready is checked one way until
-  // this many cycles after kw_ready rises.
+  // this many cycles after kw_ready rises. Under the rule of release 2.0
+  // (+open_load) the slot is released only once no load is open, and until
+  // then its turn is withheld and checked exactly.
   localparam int RELEASE_MARGIN = 6;
+  localparam int LAST_ROUND     = 31;
 
   // ==========================================================================
   // Clock and device under test
@@ -92,11 +95,12 @@ module echidna_lane_mask_tb;
 
   typedef enum int {PENDING, HELD, DROPPED, TAKEN, CLEARED} byte_state_t;
 
-  int unsigned seed   = 1;
-  bit          trace  = 1'b0;
-  int          report = 40;
-  int          errors = 0;
-  int          cycle  = 0;
+  int unsigned seed      = 1;
+  bit          trace     = 1'b0;
+  bit          open_rule = 1'b0;
+  int          report    = 40;
+  int          errors    = 0;
+  int          cycle     = 0;
 
   // requests for the next cycle
   bit          want_reset = 1'b1;
@@ -137,8 +141,11 @@ module echidna_lane_mask_tb;
   bit script_passed = 1'b0;
 
   // key writes
-  bit write_buffered = 1'b0;
-  int exempt_until   = NEVER;
+  bit         write_buffered = 1'b0;
+  int         exempt_until   = NEVER;
+  logic [4:0] buffered_round = '0;
+  bit         load_open      = 1'b0;
+  int         kept_slot      = -1;
 
   // disturbances, waits and gaps
   int last_disturbance = 0;
@@ -176,6 +183,8 @@ module echidna_lane_mask_tb;
   int random_cycles     = 0;
   int random_writes     = 0;
   int random_resets     = 0;
+  int load_turns        = 0;
+  int loads_closed      = 0;
 
   // ==========================================================================
   // Reporting
@@ -222,6 +231,8 @@ module echidna_lane_mask_tb;
     check_due      = 1'b0;
     write_buffered = 1'b0;
     exempt_until   = NEVER;
+    load_open      = 1'b0;
+    kept_slot      = -1;
     wait_start     = -1;
     low_run        = 0;
     valid_seen     = 1'b0;
@@ -383,13 +394,18 @@ module echidna_lane_mask_tb;
   // Inputs change at the falling edge. The model then advances to the state
   // after the rising edge that closes the cycle.
   task automatic tick();
-    bit predicted;
-    bit exempt;
-    bit ready;
-    bit handshake;
-    bit write_handshake;
-    int held_before;
-    int new_byte = -1;
+    bit    predicted;
+    bit    exempt;
+    bit    disturbed;
+    bit    made = 1'b0;
+    bit    kept_turn;
+    bit    load_held;
+    string load_note = "";
+    bit    ready;
+    bit    handshake;
+    bit    write_handshake;
+    int    held_before;
+    int    new_byte = -1;
 
     @(negedge clk);
     cycle++;
@@ -409,9 +425,15 @@ module echidna_lane_mask_tb;
     if (write_buffered && kw_ready === 1'b1) begin
       write_buffered = 1'b0;
       exempt_until   = cycle + RELEASE_MARGIN;
+      made           = 1'b1;
     end
     exempt    = write_buffered || cycle <= exempt_until;
-    predicted = ready_predicted(cycle);
+    disturbed = exempt || load_open;
+    kept_turn = kept_slot == cycle % SLOTS;
+    load_held = load_open && kept_turn;
+    predicted = ready_predicted(cycle) && !load_held;
+    if (open_rule)
+      load_note = $sformatf(", load %0s, kept slot %0d", load_open ? "open" : "closed", kept_slot);
     if (reset_before) begin
       if (ready || kw_ready === 1'b1)
         fail("in_ready or kw_ready high in the cycle after reset");
@@ -419,16 +441,32 @@ module echidna_lane_mask_tb;
       loose_checks++;
       if (ready && !predicted) begin
         ready_mismatches++;
-        fail($sformatf("in_ready high with a write buffered, %0d bytes held, slot %s",
-                       held.size(), slot_free(cycle) ? "free" : "busy"));
+        fail($sformatf("in_ready high with a write buffered, %0d bytes held, slot %s%s",
+                       held.size(), slot_free(cycle) ? "free" : "busy", load_note));
       end
     end else begin
       strict_checks++;
+      if (load_held && ready_predicted(cycle))
+        load_turns++;
       if (ready != predicted) begin
         ready_mismatches++;
-        fail($sformatf("in_ready %0b, expected %0b (%0d bytes held, slot %s)", ready, predicted,
-                       held.size(), slot_free(cycle) ? "free" : "busy"));
+        fail($sformatf("in_ready %0b, expected %0b (%0d bytes held, slot %s%s)", ready, predicted,
+                       held.size(), slot_free(cycle) ? "free" : "busy", load_note));
       end
+    end
+
+    // kept slot
+    if (write_buffered && slot_free(cycle) && kept_slot < 0)
+      kept_slot = cycle % SLOTS;
+    else if (!write_buffered && !load_open && kept_turn)
+      kept_slot = -1;
+
+    // The write that kw_ready shows made at the last edge opens or closes
+    // the load from the next cycle on.
+    if (made && open_rule) begin
+      if (load_open && buffered_round == LAST_ROUND && kept_slot >= 0 && held.size() >= BLOCK_BYTES)
+        loads_closed++;
+      load_open = buffered_round != LAST_ROUND;
     end
 
     // inputs of this cycle
@@ -472,9 +510,9 @@ module echidna_lane_mask_tb;
       wait_start = -1;
     else if (wait_start < 0 && held_before >= BLOCK_BYTES) begin
       wait_start = cycle;
-      wait_clean = !exempt;
+      wait_clean = !disturbed;
     end
-    if (exempt)
+    if (disturbed)
       wait_clean = 1'b0;
 
     // held bytes at the closing edge
@@ -493,7 +531,7 @@ module echidna_lane_mask_tb;
     if (held.size() > HELD_MAX)
       fail($sformatf("model holds %0d bytes", held.size()));
 
-    if (!in_valid || !mask_valid || exempt || write_handshake)
+    if (!in_valid || !mask_valid || disturbed || write_handshake)
       last_disturbance = cycle;
 
     // input gaps
@@ -521,6 +559,7 @@ module echidna_lane_mask_tb;
     end
     if (write_handshake) begin
       write_buffered = 1'b1;
+      buffered_round = write_addr[4:0];
       if (held_before >= BLOCK_BYTES)
         writes_split_full++;
     end
@@ -811,6 +850,10 @@ module echidna_lane_mask_tb;
     $display("COUNT waits over four cycles       %0d", wait_count[WAIT_MAX + 1]);
     $display("COUNT gaps over %0d cycles          %0d", GAP_MAX, gap_count[0]);
     $display("COUNT recovery windows             %0d", recovery_checks);
+    if (open_rule) begin
+      $display("COUNT in_ready turns, open load    %0d", load_turns);
+      $display("COUNT loads closed, split full     %0d", loads_closed);
+    end
     $display("CASE waits 0 to 4, any block        %0d %0d %0d %0d %0d", wait_count[0], wait_count[1],
              wait_count[2], wait_count[3], wait_count[4]);
     $display("CASE waits 0 to 4, directed         %0d %0d %0d %0d %0d", wait_runs[0], wait_runs[1],
@@ -842,6 +885,8 @@ module echidna_lane_mask_tb;
     reached("random key writes", random_writes);
     reached("random resets", random_resets);
     reached("recovery windows", recovery_checks);
+    if (open_rule)
+      reached("turn withheld by an open load", load_turns);
     if (trace)
       foreach (log_value[i])
         $display("BYTE %0d %02h %s %0d", log_cycle[i], log_value[i], log_state[i].name(), log_block[i]);
@@ -860,6 +905,7 @@ module echidna_lane_mask_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    open_rule = $test$plusargs("open_load");
     void'($value$plusargs("report=%d", report));
     void'($urandom(seed));
     foreach (last_take[s])

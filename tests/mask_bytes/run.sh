@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 
 # RTL_DIR names another copy of the RTL, such as the patched one of an ECO,
-# and SEEDS the seeds to run. Further arguments go to the bench (+trace lists
-# every mask byte with its cycle, state and block).
+# and SEEDS the seeds to run. Further arguments go to every run of the bench
+# (+trace lists every mask byte with its cycle, state and block, and
+# +open_load predicts in_ready by the kept-slot rule of release 2.0).
 
 set -eu
 
