@@ -374,54 +374,66 @@ hold the new lane (Section 8).
 
 Release 2.0 replaces the sharing of the masked S-box in every lane and in
 the shared round unit, so that each S-box is first-order secure in the
-share model (ECHIDNA-CE Block Specification, Sections 3.2.2 and 12). Both
-levels are built anew from the patched RTL and taken to the updated kit.
-The block's ports, pin shapes, pin order, outline, lane places and macro
-placement are those of the frozen top, the lane keeps release 1.3's frame,
-and the register addresses and the rules of every port are unchanged
-(ECHIDNA-CE Interface Specification, Section 14). Two things change for
-the chip:
+share model (ECHIDNA-CE Block Specification, Sections 3.2.2 and 12), and
+fixes two defects of release 1.3.1: K1 loads under full-rate traffic that
+took up to about 450 cycles against the 400 of the ECHIDNA-CE Interface
+Specification, Section 4.4, and resets whose assertion reached registers of
+the other reset between their clock edges. The lane is built anew from the
+patched RTL without the fixes, taken to the updated kit and given the
+kept-slot fix by a functional ECO, and the top is built anew from the
+patched RTL with both fixes and taken to the updated kit. The block's
+ports, pin shapes, pin order, outline, lane places and macro placement are
+those of the frozen top, the lane keeps the frozen lane's frame, and the
+register addresses are unchanged (ECHIDNA-CE Interface Specification,
+Section 14). The following change for the chip:
 
 * the key manager must send shares 1 and 2 of every key load uniform,
   independent of the key and new for every load, because every masked
   datapath rests on them (ECHIDNA-CE Interface Specification, Section 4.2),
 * each lane leaves two of every S-box's 14 mask bits unread, which is
-  inside the block.
+  inside the block,
+* a reset takes effect in the other clock domain at its third or fourth
+  clock edge after the pin falls, so a unit whose first header beat is
+  accepted in the first cycles of a ring reset still sees its context's
+  enable, and either reset discards a clear of a count that the core has
+  not yet received (ECHIDNA-CE Interface Specification, Sections 7.4 and
+  9).
 
 The figures of the layouts that change are listed below. They are those of
-the sign-off runs of the working build at commit a87893b (sbox-lane-r01
-and sbox-top-r01). The clean run that declares release 2.0 has not been
+the sign-off runs of the working build at commit 5709525 (sbox-lane-r03
+and sbox-top-r03). The clean run that declares release 2.0 has not been
 made.
 
 ===============================================  ==================  ==================
 Figure                                           Release 1.3         Release 2.0
 ===============================================  ==================  ==================
-Mean ``clk`` arrival, slow, typical, fast (ns)   4.491, 2.792,       4.428, 2.799,
-                                                 1.834               1.870
-Port skew of ``clk``, slow (ns)                  0.167               0.154
-Mean ``ring_clk`` arrival, slow (ns)             1.072               1.103
+Mean ``clk`` arrival, slow, typical, fast (ns)   4.491, 2.792,       4.474, 2.852,
+                                                 1.834               1.935
+Port skew of ``clk``, slow (ns)                  0.167               0.232
+Mean ``ring_clk`` arrival, slow (ns)             1.072               1.036
 Worst drop at the top, ``VDD`` and ``VSS``       0.51%, 0.45%        0.49%, 0.44%
 Worst drop inside a lane                         0.11%               0.10%
 Lane port skew, slow (ns)                        0.403               0.227
-Power in the workload (mW)                       288.24              283.04
+Power in the workload (mW)                       288.24              282.91
 ===============================================  ==================  ==================
 
-Each lane has 6,213 flip-flops, 8 fewer than in release 1.3, and 5,190
+Each lane has 6,214 flip-flops, 7 fewer than in release 1.3, and 5,332
 are in the top. The chains of release 2.0, traced through the routed
-netlists of sbox-lane-r01 and sbox-top-r01, are listed below. The longest
+netlists of sbox-lane-r03 and sbox-top-r03, are listed below. The longest
 has 1,190 flip-flops, as before.
 
 ===========  ==================================================  ===========
 Bits         Chains                                              Flip-flops
 ===========  ==================================================  ===========
-6i, 6i+1     lane i (i = 0 to 3), chains 0 and 1                 1,082 each
+6i           lane i (i = 0 to 3), chain 0                        1,083
+6i+1         lane i, chain 1                                     1,082
 6i+2         lane i, chain 2                                     1,080
 6i+3, 6i+4   lane i, chains 3 and 4                              990 each
-6i+5         lane i, chain 5 (989), then 59 of the top's         1,048
+6i+5         lane i, chain 5 (989), then 65 of the top's         1,054
              flip-flops
 [26:24]      three of the top's ``clk`` chains                   1,189 each
 27           the top's fourth ``clk`` chain                      1,190
-[28]         the top's ``ring_clk`` chain                        197
+[28]         the top's ``ring_clk`` chain                        315
 ===========  ==================================================  ===========
 
 ``make handoff-sbox`` writes the hand-off views of both levels of release
@@ -444,6 +456,13 @@ to the frozen top of RTL freeze. The following items are open:
   datapaths share is not detected, release 1.3's masked S-box is not
   first-order secure under its mask budget, and the mask generators are
   linear.
+* Release 1.3.1 has two defects that release 2.0 fixes (Section 11): under
+  full-rate traffic a K1 load can take up to about 450 cycles against the
+  400 of the ECHIDNA-CE Interface Specification, Section 4.4, and either
+  reset's assertion reaches registers of the other reset between their
+  clock edges, so a count can be left half cleared or a unit counted as
+  refused while it is processed, if the reset falls within about 100 ps of
+  such a register's clock edge. Neither loses data under legal input.
 * Release 2.0 is built and signed off in a working build but not declared,
   and its first-order security rests on the key manager's shares (Section
   11).

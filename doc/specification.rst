@@ -685,9 +685,10 @@ give the least margin of exactly 4, and the copy whose drain rests after
 every block leaves a margin of 2 there. Release 2.0's lanes keep their slot
 for a whole K1 load, and a load no longer made one lane late enough behind
 the others in any run. Its directed run gives 24, the sweeps of K1 load
-times give no less than 24 for single loads and 22 for pairs and triples,
-and the least over the top-level tests is 19 (the top testbench's order
-run). The bad copies neither overrun nor come under 4 there, so release
+times on release 1.3.1 with the fixes, whose lanes are release 2.0's, give
+no less than 24 for single loads and 22 for pairs and triples, and the
+least over the top-level tests on release 2.0 is 19 (the top testbench's
+order run). The bad copies neither overrun nor come under 4 there, so release
 2.0 runs the directed run and the monitor without them, and they run on
 release 1.3. The commands and
 figures are given in the tests' documentation.
@@ -1542,7 +1543,10 @@ The design has the following known limits and weaknesses:
   level, 1,668 single K1 loads, 1,525 pairs and 496 triples under
   full-rate input left no unit slower than 2,052 cycles after the lanes had
   settled, 15,996 to 16,005 bits per 1,000 cycles, where release 1.2 kept a
-  lane at 165 or 170 cycles for five blocks after some of them. Units
+  lane at 165 or 170 cycles for five blocks after some of them. The same
+  sweeps on release 1.3.1 with the fixes, whose lanes are release 2.0's,
+  left no unit slower than 2,052 cycles, 15,994 to 16,005 bits per 1,000
+  cycles. Release 2.0's own copy was not swept. Units
   that overlap a K1 load's expansion are not held to that limit, because
   the rate is specified with keys loaded, and one took 2,088 cycles in the
   run with input gaps.
@@ -1558,5 +1562,9 @@ The design has the following known limits and weaknesses:
   capture register settles within the two edges before its value is used,
   and that a reset shorter than one period of the receiving clock (below
   the 100 ns minimum) can let an unstable capture through, rest on
-  reasoning and on a bench of the handshake alone under random resets, not
-  on a simulation of metastability.
+  reasoning and on a bench of the handshake alone under random resets
+  (``tests/handshake_reset``), not on a simulation of metastability. A
+  clear of a count that a reset discards (ECHIDNA-CE Design Review, R36),
+  the cycles in which the other domain takes a reset (R38) and the age of
+  a snapshot (R39) are stated from the reviewer's runs and from reasoning,
+  and no test of the project holds them.

@@ -250,6 +250,36 @@ before any hold repair.
      - 0
      - 780,658
      - ``sbox_r01_release_2_0.rst``
+   * - sbox-lane-t01
+     - all four patches, installed kit
+     - release 2.0 lane with the fixes through its stages, flow's timing at its final stage; its kit-update ECO stopped at -2.647 ns on global routes
+     - -2.845
+     - -390.551
+     - -0.925
+     - not kept
+     - not read
+     - not read
+     - ``fixes_r01_release_2_0.rst``
+   * - sbox-lane-r02
+     - all four patches, updated kit
+     - sbox-lane-r01 rebuilt, then the kept-slot ECO with the write enable taken at the SRAM pin, sign-off failed on that pin's slew
+     - +0.476
+     - 0.000
+     - +0.025
+     - not kept
+     - 0
+     - 781,003
+     - ``fixes_r01_release_2_0.rst``
+   * - sbox-lane-r03
+     - all four patches, updated kit
+     - the kept-slot ECO with the write enable taken ahead of the pin's buffers, working build
+     - +0.557
+     - 0.000
+     - +0.026
+     - not kept
+     - 0
+     - 781,003
+     - ``fixes_r01_release_2_0.rst``
 
 From lane-r07 on, the lane is routed. WNS, TNS and hold are then sign-off's
 on extracted wires, setup at the slow corner at maximum RC and hold at the
@@ -551,6 +581,26 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 575,471
      - ``sbox_r01_release_2_0.rst``
+   * - sbox-top-r02
+     - all four patches (first reset fix), updated kit
+     - top through its stages, kit-update ECO on sbox-lane-r02, the ECO's timing
+     - +0.946 (flow)
+     - 0.000
+     - +0.150 (flow)
+     - not kept
+     - 0
+     - not read
+     - ``fixes_r01_release_2_0.rst``
+   * - sbox-top-r03
+     - all four patches, updated kit
+     - top through its stages, kit-update ECO on sbox-lane-r03, working build
+     - +0.615
+     - 0.000
+     - +0.150
+     - not kept
+     - 0
+     - 596,745
+     - ``fixes_r01_release_2_0.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first
 preview of the kit update was read, with the flow's figures. ce-r14 is the
