@@ -1470,6 +1470,36 @@ keep the locked limits, the updated kit, and the ports, pin shapes, pin
 order and outline of release 1.2. The figures are given in the README and
 in ``runs/``.
 
+11.7 Functional ECO of the kept slot
+------------------------------------
+
+Release 2.0's lane takes the kept-slot fix (Section 3.4) by a functional ECO
+on its own database after the kit-update ECO, which was built through the
+lane's stages from the patched copy without the fix. The copy with the fix
+is synthesized as the reference of the equivalence check. The ECO adds one
+register and 28 cells, listed below.
+
+=========================  ==========  ==============================================
+Register                   Flip-flops  Logic added
+=========================  ==========  ==============================================
+``load_open``              1           a multiplexer that takes ``kw_addr_q[4:0]``
+                                       other than 31 at each write, from the key
+                                       SRAMs' write enable
+kept slot's turn           none        ``tick`` decoded against each slot's turn and
+                                       ANDed with ``reserve_slot`` and
+                                       ``reserve_valid``
+``in_ready``               none        an AND that withholds the kept slot's turn
+                                       while a load is open
+``reserve_valid``          none        an OR that keeps the slot while a load is open
+=========================  ==========  ==============================================
+
+The new cells are joined to the registers, the tick counter and the write
+enable by name. The write enable is taken ahead of the buffers and
+inverters at the SRAM pins, whose slew limit an extra load on the pin's net
+broke. The flop enters chain 0 ahead of ``reserve_valid``, the cells go
+into the free gaps nearest their loads, and the changed nets are routed
+incrementally, with repair on the extracted wires as in Section 11.6.
+
 12 Stated limits
 ================
 

@@ -189,7 +189,11 @@ Top mutants                      26 of 30              26 of 30
   other domain takes a reset (R38) and the age of a snapshot (R39) rest on
   the reviewer's runs and on reasoning, and no test of the project holds
   them.
-* The lane testbench does not see a reset of the open-load state: a copy
-  that keeps it over a reset survives, because the first write after a
-  reset sets the state anyway and the bench sends no blocks before it.
+* A copy of the lane that keeps the open-load state over a reset passes
+  the lane testbench. By reasoning it behaves as the lane does: the state
+  acts only while a slot is kept, no slot is kept after a reset, and the
+  write that follows the first kept slot sets the state in both. This was
+  not proved.
+* The mask-byte test never closes a load while blocks stream, so its
+  check of the release of the kept slot is loose.
 * Metastability of the capture registers was reasoned, not simulated.
