@@ -476,8 +476,11 @@ class ProbeClass:
         self.sets = sets
 
 
+# Probes of equal size are put in the order of their bits, not of their
+# hashes, which change from run to run, so that the probe reported for a
+# class is the same in every run.
 def _maximal(sets, groups):
-    unique = sorted(set(sets), key=len, reverse=True)
+    unique = sorted(set(sets), key=lambda probe: (-len(probe), sorted(probe)))
     kept = []
     for candidate in unique:
         if not any(candidate < other for other in kept):
