@@ -152,7 +152,37 @@ egress-fault, forced-fault and duplicate-datapath tests on release 2.0's
 copy (``make sbox-tests`` and its parts), as did the slot model and
 release 1.3's margin checks with their bad copies.
 
-5 Before and after
+5 Clean run
+===========
+
+One ``make signoff`` from a fresh clone of commit 821d91a, whose code is
+that of 5709525, with an empty build folder, begun and ended at that commit
+and run without ``--record``, took 10,651 s and rebuilt every final DEF, netlist and GDS of
+release 2.0 byte for byte as the working build has them, and ended as
+below. The release runs of release 2.0 above were made on those same
+layouts in the working build.
+
+.. code-block:: text
+
+   SIGNOFF PASS echidna_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN echidna_ce (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS echidna_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN echidna_ce_eco (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+   SIGNOFF PASS echidna_lane_sbox: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS echidna_ce_sbox: 32 passed; not applicable: rebuilt, faults
+   make signoff: failed: sbox-leakage
+
+Every project step passed but ``sbox-leakage``. Release 2.0's leakage report
+gave 2^16 in the seeds column of the stage 2 word probes, against 2^8 in its
+expectation: a class reports its first probe of largest distance, and
+probes of equal size came in the order of their hashes, which Python draws
+anew in every process. Distances and uniformity were as expected. Commit
+81a58d5 sorts them by their bits; release 2.0's report was then the same
+under two hash seeds and matched the corrected expectation, and release
+1.3's still matched its own and failed release 2.0's. Because a step
+failed, the run does not declare release 2.0.
+
+6 Before and after
 ==================
 
 The figures of release 2.0 before the fixes (sbox-lane-r01 and sbox-top-r01,
@@ -178,11 +208,12 @@ ring_clk chain                   197 flops             315 flops
 Top mutants                      26 of 30              26 of 30
 ===============================  ====================  ====================
 
-6 Not done
+7 Not done
 ==========
 
-* No clean ``make signoff`` from a fresh checkout was run with the fixes, so
-  release 2.0 is not declared. Release 1.3.1 keeps both defects.
+* The clean ``make signoff`` of commit 821d91a failed its leakage step, so
+  release 2.0 is not declared, and no clean run was made after the fix of
+  commit 81a58d5. Release 1.3.1 keeps both defects.
 * Release 2.0's own copy was not swept over K1 load times. The sweeps ran on
   release 1.3.1 with the fixes.
 * The discarded count clear at a core reset (R36), the edges at which the
