@@ -34,9 +34,22 @@ module echidna_lane_mask_tb;
   // released in its own turn after that, so in_ready is checked one way until
   // this many cycles after kw_ready rises. Under the rule of release 2.0
   // (+open_load) the slot is released only once no load is open, and until
-  // then its turn is withheld and checked exactly.
+  // then its turn is withheld and checked exactly. The load case checks
+  // every cycle exactly, those with a write buffered included.
   localparam int RELEASE_MARGIN = 6;
   localparam int LAST_ROUND     = 31;
+
+  // Loads while blocks stream: eight single loads and two pairs of contexts
+  // back to back, with the shared round unit's spacing of nine cycles or
+  // more between writes. During a load a waiting block needs one of the four
+  // slots that are not kept, whose takes are at least 28 cycles apart, and
+  // the split register fills at least 28 cycles after the last take, so no
+  // block waits more than 160 - 3 x 28 - 28 cycles.
+  localparam int LOAD_COUNT     = 12;
+  localparam int LOAD_SPACING   = 9;
+  localparam int LOAD_STRETCH   = 4;
+  localparam int LOAD_SETTLE    = 400;
+  localparam int LOAD_WAIT_MAX  = SLOT_CYCLES - 4 * TAKE_SPACING;
 
   // ==========================================================================
   // Clock and device under test
@@ -147,6 +160,13 @@ module echidna_lane_mask_tb;
   bit         load_open      = 1'b0;
   int         kept_slot      = -1;
 
+  // loads while blocks stream
+  bit load_case    = 1'b0;
+  bit release_due  = 1'b0;
+  int close_cycle  = 0;
+  int load_errors  = 0;
+  int load_first   = 0;
+
   // disturbances, waits and gaps
   int last_disturbance = 0;
   int wait_start       = -1;
@@ -185,6 +205,19 @@ module echidna_lane_mask_tb;
   int random_resets     = 0;
   int load_turns        = 0;
   int loads_closed      = 0;
+  int loads_streamed    = 0;
+  int stream_closes     = 0;
+  int stream_turns      = 0;
+  int stream_checks     = 0;
+  int stream_blocks     = 0;
+  int stream_recovery   = 0;
+  int slots_returned    = 0;
+  int returned_taken    = 0;
+  int slots_kept_on     = 0;
+  int release_least     = NEVER;
+  int release_most      = 0;
+  int longest_load_wait = 0;
+  int last_phases [SLOTS];
 
   // ==========================================================================
   // Reporting
@@ -233,6 +266,7 @@ module echidna_lane_mask_tb;
     exempt_until   = NEVER;
     load_open      = 1'b0;
     kept_slot      = -1;
+    release_due    = 1'b0;
     wait_start     = -1;
     low_run        = 0;
     valid_seen     = 1'b0;
@@ -398,6 +432,7 @@ module echidna_lane_mask_tb;
     bit    exempt;
     bit    disturbed;
     bit    made = 1'b0;
+    bit    released = 1'b0;
     bit    kept_turn;
     bit    load_held;
     string load_note = "";
@@ -432,12 +467,19 @@ module echidna_lane_mask_tb;
     kept_turn = kept_slot == cycle % SLOTS;
     load_held = load_open && kept_turn;
     predicted = ready_predicted(cycle) && !load_held;
-    if (open_rule)
+
+    // The load case checks every cycle exactly. A buffered write withholds
+    // every turn until a slot is kept and then the kept slot's turn.
+    if (load_case && write_buffered)
+      predicted = predicted && kept_slot >= 0 && !kept_turn;
+    if (open_rule || load_case)
       load_note = $sformatf(", load %0s, kept slot %0d", load_open ? "open" : "closed", kept_slot);
+    if (load_case && write_buffered)
+      load_note = {load_note, ", write buffered"};
     if (reset_before) begin
       if (ready || kw_ready === 1'b1)
         fail("in_ready or kw_ready high in the cycle after reset");
-    end else if (exempt) begin
+    end else if (exempt && !load_case) begin
       loose_checks++;
       if (ready && !predicted) begin
         ready_mismatches++;
@@ -446,8 +488,13 @@ module echidna_lane_mask_tb;
       end
     end else begin
       strict_checks++;
-      if (load_held && ready_predicted(cycle))
+      if (load_case)
+        stream_checks++;
+      if (load_held && ready_predicted(cycle)) begin
         load_turns++;
+        if (load_case)
+          stream_turns++;
+      end
       if (ready != predicted) begin
         ready_mismatches++;
         fail($sformatf("in_ready %0b, expected %0b (%0d bytes held, slot %s%s)", ready, predicted,
@@ -455,11 +502,33 @@ module echidna_lane_mask_tb;
       end
     end
 
+    // last write of a load made with the slot kept
+    if (made && load_case && buffered_round == LAST_ROUND && kept_slot >= 0 && want_valid) begin
+      if (load_open || !open_rule) begin
+        release_due = 1'b1;
+        close_cycle = cycle;
+      end
+      if (load_open)
+        stream_closes++;
+    end
+
     // kept slot
     if (write_buffered && slot_free(cycle) && kept_slot < 0)
       kept_slot = cycle % SLOTS;
-    else if (!write_buffered && !load_open && kept_turn)
+    else if (!write_buffered && !load_open && kept_turn) begin
       kept_slot = -1;
+      released  = release_due;
+    end
+
+    // slot given back after the last write of a load
+    if (released) begin
+      release_due = 1'b0;
+      slots_returned++;
+      if (release_least == NEVER || cycle - close_cycle < release_least)
+        release_least = cycle - close_cycle;
+      if (cycle - close_cycle > release_most)
+        release_most = cycle - close_cycle;
+    end
 
     // The write that kw_ready shows made at the last edge opens or closes
     // the load from the next cycle on.
@@ -490,6 +559,14 @@ module echidna_lane_mask_tb;
     write_handshake = kw_valid && kw_ready === 1'b1;
     accepted        = 1'b0;
     written         = 1'b0;
+    if (released && handshake && load_case)
+      returned_taken++;
+
+    // next load buffered before the kept slot's turn
+    if (write_handshake && release_due) begin
+      release_due = 1'b0;
+      slots_kept_on++;
+    end
 
     // reset edge
     if (want_reset) begin
@@ -549,6 +626,14 @@ module echidna_lane_mask_tb;
       last_take[cycle % SLOTS] = cycle;
       takes.push_back(cycle);
       check_spacing();
+      if (load_case && wait_start >= 0) begin
+        stream_blocks++;
+        if (cycle - wait_start > longest_load_wait)
+          longest_load_wait = cycle - wait_start;
+        if (cycle - wait_start > LOAD_WAIT_MAX)
+          fail($sformatf("block waited %0d cycles for a slot during a key load, limit %0d",
+                         cycle - wait_start, LOAD_WAIT_MAX));
+      end
       if (wait_start >= 0 && wait_clean) begin
         wait_count[cycle - wait_start > WAIT_MAX ? WAIT_MAX + 1 : cycle - wait_start]++;
         if (cycle - wait_start > WAIT_MAX)
@@ -823,6 +908,77 @@ module echidna_lane_mask_tb;
     random_cycles = cycle - start;
   endtask
 
+  // Whole loads of 32 writes in round order go to contexts 1 to 12 while a
+  // block is offered in every cycle. The case runs under both rules, and
+  // every cycle of it is checked exactly. Without +open_load the kept slot
+  // may be given back between two writes, and the counts that only the rule
+  // of release 2.0 fixes are required only under +open_load.
+  task automatic load_write(input int context_index, input int round);
+    write_addr = 9'(32 * context_index + round);
+    write_data = {$urandom, $urandom, $urandom};
+    key_write();
+  endtask
+
+  // The last write is handshaken the given number of cycles after a turn of
+  // the kept slot, or of slot 0 when none is kept, as can happen under the
+  // rule of release 1.3. With follow set the first write goes out in the
+  // cycle after the previous load's last write is made.
+  task automatic stream_load(input int context_index, input int phase, input bit follow);
+    int last_write = cycle;
+    int base       = 0;
+    bit kept       = 1'b0;
+    for (int round = 0; round < 32; round++) begin
+      if (round > 0 || !follow)
+        run(LOAD_SPACING + $urandom_range(0, LOAD_STRETCH) - (cycle - last_write) - 1);
+      if (round == LAST_ROUND) begin
+        kept = kept_slot >= 0;
+        base = kept ? kept_slot : 0;
+        while ((cycle + 1 - base) % SLOTS != phase)
+          tick();
+      end
+      load_write(context_index, round);
+      last_write = cycle;
+    end
+
+    last_phases[(cycle - base) % SLOTS]++;
+    if (open_rule && !kept)
+      fail($sformatf("last write of context %0d with no slot kept", context_index));
+    if (in_valid)
+      loads_streamed++;
+  endtask
+
+  task automatic case_load_close();
+    int context_index = 1;
+    int earlier_errors;
+    int earlier_recovery;
+    restart(3, 0);
+    first_block();
+    run(LOAD_SETTLE);
+
+    load_case        = 1'b1;
+    load_first       = cycle + 1;
+    earlier_errors   = errors;
+    earlier_recovery = recovery_checks;
+    for (int group = 0; group < 10; group++) begin
+      stream_load(context_index, group < SLOTS ? group : $urandom_range(0, SLOTS - 1), 1'b0);
+      context_index++;
+
+      // two contexts back to back, the second at once and at the least spacing
+      if (group >= 8) begin
+        stream_load(context_index, $urandom_range(0, SLOTS - 1), group == 8);
+        context_index++;
+      end
+      run(LOAD_SETTLE);
+    end
+    load_case       = 1'b0;
+    load_errors     = errors - earlier_errors;
+    stream_recovery = recovery_checks - earlier_recovery;
+    if (write_buffered || load_open)
+      fail("load case ended with a write buffered or a load open");
+    $display("DIRECTED loads    %0d loads in cycles %0d to %0d, %0d errors", context_index - 1, load_first,
+             cycle, load_errors);
+  endtask
+
   // ==========================================================================
   // Summary
   // ==========================================================================
@@ -831,6 +987,12 @@ module echidna_lane_mask_tb;
     $display("CASE %-33s %0d", name, count);
     if (count == 0)
       fail($sformatf("case not reached: %s", name));
+  endfunction
+
+  function automatic void reached_exactly(input string name, input int count, input int expected);
+    $display("CASE %-33s %0d of %0d", name, count, expected);
+    if (count != expected)
+      fail($sformatf("case %s reached %0d times, expected %0d", name, count, expected));
   endfunction
 
   task automatic finish_run();
@@ -854,6 +1016,18 @@ module echidna_lane_mask_tb;
       $display("COUNT in_ready turns, open load    %0d", load_turns);
       $display("COUNT loads closed, split full     %0d", loads_closed);
     end
+    $display("COUNT loads while streaming        %0d", loads_streamed);
+    $display("COUNT in_ready cycles, load case   %0d", stream_checks);
+    $display("COUNT turns withheld, load case    %0d", stream_turns);
+    $display("COUNT blocks, load case            %0d", stream_blocks);
+    $display("COUNT longest wait, load case      %0d", longest_load_wait);
+    $display("COUNT slots given back             %0d", slots_returned);
+    $display("COUNT slots given back to a block  %0d", returned_taken);
+    $display("COUNT slots kept into a new load   %0d", slots_kept_on);
+    $display("COUNT cycles from close to release %0d to %0d", release_least == NEVER ? 0 : release_least,
+             release_most);
+    $display("COUNT last writes at phase 0 to 4  %0d %0d %0d %0d %0d", last_phases[0], last_phases[1],
+             last_phases[2], last_phases[3], last_phases[4]);
     $display("CASE waits 0 to 4, any block        %0d %0d %0d %0d %0d", wait_count[0], wait_count[1],
              wait_count[2], wait_count[3], wait_count[4]);
     $display("CASE waits 0 to 4, directed         %0d %0d %0d %0d %0d", wait_runs[0], wait_runs[1],
@@ -887,6 +1061,19 @@ module echidna_lane_mask_tb;
     reached("recovery windows", recovery_checks);
     if (open_rule)
       reached("turn withheld by an open load", load_turns);
+    reached_exactly("loads while streaming", loads_streamed, LOAD_COUNT);
+    reached("slot given back after round 31", slots_returned);
+    reached("slot given back to a block", returned_taken);
+    reached("recovery after a load", stream_recovery);
+    if (open_rule) begin
+      reached_exactly("load closed while streaming", stream_closes, LOAD_COUNT);
+      reached_exactly("slot given back or kept on", slots_returned + slots_kept_on, LOAD_COUNT);
+      reached("slot kept into the next load", slots_kept_on);
+      reached("turn withheld, load case", stream_turns);
+      for (int phase = 0; phase < SLOTS; phase++)
+        if (last_phases[phase] == 0)
+          fail($sformatf("case not reached: last write %0d cycles after the kept turn", phase));
+    end
     if (trace)
       foreach (log_value[i])
         $display("BYTE %0d %02h %s %0d", log_cycle[i], log_value[i], log_state[i].name(), log_block[i]);
@@ -927,6 +1114,7 @@ module echidna_lane_mask_tb;
     case_reset_fill();
     case_gaps();
     case_random();
+    case_load_close();
     finish_run();
   end
 
