@@ -24,7 +24,8 @@ and the changed specifications, and R28 to R32 from a review of release
 1.3.1, found by top-level runs and by reading the reset crossings, which
 release 2.0 fixes, and R35 to R40 come from a review of those fixes by a
 reviewer who was given only the requirements and the changed
-specifications.
+specifications. R41 was found on release 2.0 by the test written for R36, and release
+2.0.1 fixes it.
 
 The findings are listed below. Lane and top runs are runs of the lane and
 top-level testbenches, selected by their ``test`` argument. A covering test
@@ -425,8 +426,9 @@ records.
      - Either reset now discards a clear that the core has not yet
        received (ECHIDNA-CE Interface Specification, Sections 7.4 and 9),
        which also holds for a clear handed over before a core reset.
-     - Not covered by a test. The reviewer's bench of the ring slice showed
-       the clear discarded in 100 of 100 trials.
+     - ``tests/ring_reset_timing``, which resets the core at random points
+       from the write of a clear to its use and requires each clear to be
+       applied before the reset or discarded
    * - R37
      - After a core reset of 100 ns the ring side of the status handshake
        could still acknowledge the last transfer, and the core, whose
@@ -443,8 +445,8 @@ records.
      - medium
      - Both specifications give the third or fourth edge, and that a first
        header beat accepted in those cycles still sees its enable.
-     - Not covered by a test. The reviewer's bench counted 3 edges in 60 of
-       60 phases in both directions.
+     - ``tests/ring_reset_timing``, which counts the edges over 300 phases
+       of each pin's fall and fails on a change between edges
    * - R39
      - The age of a snapshot omitted the crossing of the transfer that
        carries a change which just missed the one before, about 830 ns,
@@ -452,7 +454,8 @@ records.
      - low
      - Block Specification 4.5 derives 550 ns for the enables and 830 ns
        for the snapshot.
-     - Not covered by a test
+     - ``tests/ring_reset_timing``, which measures both delays and fails
+       above the derived bounds plus 10%
    * - R40
      - A lane keeps its slot from the first free turn after a write is
        buffered, not always from the first write of a load, since a write
@@ -461,3 +464,17 @@ records.
      - low
      - The specifications state the rule of Section 11.5.
      - The lane testbench, which predicts ``in_ready`` from that rule
+   * - R41
+     - A core reset of 100 to 122 ns, which the ring sees only at its third
+       edge, released the core while the ring still held a request raised
+       before the reset. The core took it, and a count clear that it
+       carried was applied after the release and zeroed counts made since.
+       Of 720 resets at random points around a clear, 27 applied it late.
+     - medium
+     - Open in release 2.0. In release 2.0.1, after its own reset the
+       target of each handshake takes the request and its acknowledge as
+       high, and acts only on a request that it has seen low (ECHIDNA-CE
+       Block Specification, Section 6.2), and the ring discards its pending
+       clears while it sees the core in reset.
+     - ``tests/ring_reset_timing`` and ``tests/handshake_reset``, both of
+       which fail on release 2.0's handshake (``stale_request.patch``)

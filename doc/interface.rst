@@ -846,3 +846,14 @@ A reset in the other       clears the crossings and the other          acts ther
 domain                     domain's copies at once                     from the third or fourth edge after the
                                                                        pin falls (Section 9)
 =========================  ==========================================  ==========================================
+
+15 Changes in release 2.0.1
+===========================
+
+Release 2.0.1 fixes one defect of release 2.0 in the ring's handshakes. In
+release 2.0 a core reset of 100 to about 122 ns could end while the ring
+still held a request from before the reset, and the core took it, so a
+clear of a count written before the reset could be applied after it and
+zero counts made since. Release 2.0.1 keeps the rule of Section 9: a clear
+that the core has not received when a reset acts is discarded. No port,
+register, latency, rate or timing rule changes.

@@ -928,7 +928,13 @@ domain is in reset, the source holds its request low and keeps loading the
 held data, so the first transfer after the release carries data of that
 time. After its own reset the source takes the acknowledge as high and
 starts only once it has seen it low, so no transfer starts on an
-acknowledge of the one before. The source's reset clears the held data at any moment, so
+acknowledge of the one before. After its own reset the target takes the
+request as high and holds its acknowledge high until it has seen the
+request low, because the source can still hold a request raised before
+that reset for up to four of its own cycles. Such a request is never
+taken, and the source counts it as acknowledged, so the data that it
+carried is discarded. The ring also discards its pending clears while it
+sees the core in reset. The source's reset clears the held data at any moment, so
 the receiving side takes it into a capture register, which can go
 metastable, and uses it at the third edge after only if the other domain's
 synchronized reset was high at every edge in between. A reset that falls

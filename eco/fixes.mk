@@ -11,11 +11,11 @@ FIXES         := $(ECO_BUILD)/fixes
 FIXES_PATCHES := eco/egress/rtl.patch eco/rate/rtl.patch eco/fixes/rtl.patch
 FIXES_TESTS   := eco/rate/tests.patch eco/fixes/tests.patch
 
-.PHONY: fixes-rtl fixes-bench fixes-checks k1-load-time reset-domains handshake-reset
+.PHONY: fixes-rtl fixes-bench fixes-checks k1-load-time reset-domains handshake-reset ring-reset-timing
 
 fixes-rtl: $(FIXES)/rtl/done
 fixes-bench: $(FIXES)/tb/done
-fixes-checks: k1-load-time reset-domains handshake-reset
+fixes-checks: k1-load-time reset-domains handshake-reset ring-reset-timing
 
 # ------------------------------------------------------------------------------
 # Patched RTL and lane bench
@@ -103,6 +103,12 @@ reset-domains: sbox-top
 # independent resets of 100 to 300 ns on either side
 handshake-reset: $(FIXES)/rtl/done
 	sh tests/handshake_reset/run.sh $(FIXES)/rtl $(FIXES)/handshake_reset
+
+# Edges at which each reset acts in the other domain, clears at a core
+# reset and the crossing delays, on the ring slice inside the top with the
+# other units as stand-ins. Release 1.3.1 and three changed copies must fail.
+ring-reset-timing: $(FIXES)/rtl/done $(RATE_TOP)/rtl/done
+	sh tests/ring_reset_timing/run.sh $(FIXES)/rtl $(RATE_TOP)/rtl $(FIXES)/ring_reset_timing
 
 # ------------------------------------------------------------------------------
 # Kept-slot ECO of release 2.0's lane

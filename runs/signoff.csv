@@ -65,20 +65,20 @@ echidna_ce_rate_eco,timed_endpoints,34498
 echidna_ce_rate_eco,wire_length_um,3.7588e+06
 echidna_ce_sbox,bench_bits_per_kcycle,16000
 echidna_ce_sbox,bench_sboxes,4
-echidna_ce_sbox,cell_area_um2,596745
+echidna_ce_sbox,cell_area_um2,591240
 echidna_ce_sbox,core_area_um2,3.0933e+06
 echidna_ce_sbox,die_area_um2,1.4821e+07
 echidna_ce_sbox,excepted_endpoints,11260
 echidna_ce_sbox,exceptions,16
-echidna_ce_sbox,hold_slack_ns,0.15001
+echidna_ce_sbox,hold_slack_ns,0.150065
 echidna_ce_sbox,max_delays_ns,10
 echidna_ce_sbox,period_ns,10
-echidna_ce_sbox,power_mw,282.909
-echidna_ce_sbox,setup_slack_ns,0.614696
-echidna_ce_sbox,synth_cells,16244
+echidna_ce_sbox,power_mw,283.116
+echidna_ce_sbox,setup_slack_ns,0.958488
+echidna_ce_sbox,synth_cells,16171
 echidna_ce_sbox,throughput_per_sbox,4000
 echidna_ce_sbox,timed_endpoints,35298
-echidna_ce_sbox,wire_length_um,3.73949e+06
+echidna_ce_sbox,wire_length_um,3.77016e+06
 echidna_lane,bench_cycles,4307
 echidna_lane,bench_lane_alarms,6
 echidna_lane,bench_lane_bits_per_kcycle,4000

@@ -208,8 +208,8 @@ reason = "asserted asynchronously and released through a two-stage reset synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_enable_crossing.request", "u_ring.u_enable_crossing.acknowledge",
-          "u_ring.u_status_crossing.request", "u_ring.u_status_crossing.acknowledge"]
+from   = ["u_ring.u_enable_crossing.request", "u_ring.u_enable_crossing.acknowledge_n",
+          "u_ring.u_status_crossing.request", "u_ring.u_status_crossing.acknowledge_n"]
 reason = "request and acknowledge of the two four-phase handshakes, each into a two-flop synchronizer"
 
 [[crossing]]

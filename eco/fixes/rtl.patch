@@ -93,9 +93,13 @@
    output logic [WIDTH-1:0] target_data,
    output logic             target_strobe
  );
-@@ -27,17 +29,26 @@
+@@ -25,19 +27,30 @@
+ 
+   logic             request;
    logic             request_seen;
++  logic             request_seen_n;
    logic             acknowledge;
++  logic             acknowledge_n;
    logic             acknowledge_seen;
 +  logic             acknowledge_seen_n;
    logic [WIDTH-1:0] held_data;
@@ -121,7 +125,7 @@
      .test_en   (test_en),
      .gated_clk (request_clk)
    );
-@@ -46,7 +57,7 @@
+@@ -46,7 +59,7 @@
      if (!source_rst_n) begin
        request <= 1'b0;
      end else begin
@@ -130,7 +134,7 @@
      end
    end
  
-@@ -66,13 +77,18 @@
+@@ -66,26 +79,35 @@
      end
    end
  
@@ -142,7 +146,7 @@
      .rst_n (source_rst_n),
 -    .d     (acknowledge),
 -    .q     (acknowledge_seen)
-+    .d     (~acknowledge),
++    .d     (acknowledge_n),
 +    .q     (acknowledge_seen_n)
    );
  
@@ -151,20 +155,40 @@
    // --------------------------------------------------------------------------
    // Target side
    // --------------------------------------------------------------------------
-@@ -84,8 +100,7 @@
-     .q     (request_seen)
+ 
++  // The request crosses inverted and the acknowledge is held inverted, so
++  // that after the target's own reset both count as high. A request raised
++  // before that reset, which the source may not yet have dropped, is then
++  // never taken, and the target acts only on one that it has seen low first.
+   echidna_sync u_request_sync (
+     .clk   (target_clk),
+     .rst_n (target_rst_n),
+-    .d     (request),
+-    .q     (request_seen)
++    .d     (~request),
++    .q     (request_seen_n)
    );
  
 -  assign target_strobe = request_seen & ~acknowledge;
 -  assign target_data   = held_data;
-+  assign capture = request_seen & ~acknowledge;
++  assign request_seen = ~request_seen_n;
++  assign capture      = request_seen & ~acknowledge;
  
    echidna_clock_gate u_acknowledge_gate (
      .clk       (target_clk),
-@@ -102,4 +117,40 @@
-     end
-   end
+@@ -96,10 +118,48 @@
  
+   always_ff @(posedge acknowledge_clk or negedge target_rst_n) begin
+     if (!target_rst_n) begin
+-      acknowledge <= 1'b0;
++      acknowledge_n <= 1'b0;
++    end else begin
++      acknowledge_n <= request_seen_n;
++    end
++  end
++
++  assign acknowledge = ~acknowledge_n;
++
 +  // The source reset clears held_data at any time, so this capture can go
 +  // metastable. The target uses it at the third edge after, and only if the
 +  // synchronized source reset was high at every edge in between.
@@ -178,11 +202,12 @@
 +  always_ff @(posedge captured_clk or negedge target_rst_n) begin
 +    if (!target_rst_n) begin
 +      captured <= '0;
-+    end else begin
+     end else begin
+-      acknowledge <= request_seen;
 +      captured <= held_data;
-+    end
-+  end
-+
+     end
+   end
+ 
 +  echidna_clock_gate u_pending_gate (
 +    .clk       (target_clk),
 +    .enable    (capture | (|pending)),
@@ -218,7 +243,31 @@
    // --------------------------------------------------------------------------
    // Flit decode
    // --------------------------------------------------------------------------
-@@ -232,15 +225,19 @@
+@@ -206,10 +199,12 @@
+     end
+   end
+ 
+-  // Count clears wait for the next transfer to the core
++  // Count clears wait for the next transfer to the core. While the core is
++  // in reset they are discarded, because the transfer that would carry them
++  // starts only after the core's release.
+   echidna_clock_gate u_clear_gate (
+     .clk       (ring_clk),
+-    .enable    ((enable_taken & |pending_clear) | |write_clear),
++    .enable    (((enable_taken | ~core_rst_ring_n) & |pending_clear) | |write_clear),
+     .test_en   (test_en),
+     .gated_clk (clear_clk)
+   );
+@@ -217,6 +212,8 @@
+   always_ff @(posedge clear_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+       pending_clear <= '0;
++    end else if (!core_rst_ring_n) begin
++      pending_clear <= '0;
+     end else begin
+       pending_clear <= (enable_taken ? 5'b0 : pending_clear) | write_clear;
+     end
+@@ -232,15 +229,19 @@
    logic                    reporting;
    logic                    snapshot_clk;
  
@@ -241,7 +290,7 @@
        snapshot  <= '0;
        reporting <= 1'b0;
      end else begin
-@@ -278,29 +275,33 @@
+@@ -278,29 +279,33 @@
    echidna_ring_handshake #(
      .WIDTH (ENABLE_WIDTH)
    ) u_enable_crossing (
@@ -293,7 +342,7 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -312,15 +313,19 @@
+@@ -312,15 +317,19 @@
    logic [4:0]  count_clear;
    logic        core_enable_clk;
  

@@ -148,13 +148,45 @@ module echidna_handshake_reset_tb;
       unsafe_pipe = '0;
   end
 
-  // A request must not rise while the target still acknowledges the last one
+  // A request must not rise while the target still acknowledges the last
+  // one. An acknowledge that the target's own reset sets is not one of a
+  // transfer.
+  bit transfer_acknowledged = 1'b0;
+
+  always @(posedge dut.acknowledge)
+    transfer_acknowledged = target_rst_n;
+
+  always @(negedge dut.acknowledge or negedge target_rst_n)
+    transfer_acknowledged = 1'b0;
+
   always @(posedge dut.request)
-    if (dut.acknowledge === 1'b1) begin
+    if (transfer_acknowledged) begin
       errors++;
       early_requests++;
       if (errors <= 5)
         $display("ERROR [%0t] request rose while the acknowledge was high", $realtime);
+    end
+
+  // The target must never take a request that rose before its last reset,
+  // since the source may not have seen that reset yet. A reset that falls at
+  // the capture edge itself clears what that edge takes.
+  realtime request_rise = -100.0;
+  realtime target_fall  = -100.0;
+  int      stale_requests = 0;
+
+  always @(posedge dut.request)
+    request_rise = $realtime;
+
+  always @(negedge target_pin)
+    target_fall = $realtime;
+
+  always @(posedge target_clk)
+    if (target_rst_n && dut.capture && request_rise < target_fall && target_fall < $realtime) begin
+      errors++;
+      stale_requests++;
+      if (errors <= 5)
+        $display("ERROR [%0t] took a request raised %0.2f ns before the target's reset", $realtime,
+                 target_fall - request_rise);
     end
 
   // Independent random resets, then a quiet time in which transfers must resume
@@ -188,9 +220,9 @@ module echidna_handshake_reset_tb;
       errors++;
       $display("ERROR no commit after the last reset");
     end
-    $display("commits %0d, after the last reset %0d, unsafe captures %0d (dropped %0d), cleared value committed %0d, unsafe committed %0d, stale committed %0d, early requests %0d, errors %0d",
+    $display("commits %0d, after the last reset %0d, unsafe captures %0d (dropped %0d), cleared value committed %0d, unsafe committed %0d, stale committed %0d, early requests %0d, requests taken across a reset %0d, errors %0d",
              commits, quiet_commits, unsafe_captures, unsafe_dropped, cleared_commits, unsafe_commits, stale_commits,
-             early_requests, errors);
+             early_requests, stale_requests, errors);
     if (errors == 0)
       $display("handshake_reset: PASS");
     else

@@ -8,8 +8,11 @@
 # Both directions of the ring slice's crossings, and equal clocks, with
 # resets of 100 to 300 ns on either side, and of up to 3 us, must commit no
 # cleared, unstable or stale capture, must raise no request on a high
-# acknowledge and must resume after the last reset. With the qualification
-# forced off the bench must report errors.
+# acknowledge, must take no request raised before the target's reset and
+# must resume after the last reset. With the qualification forced off the
+# bench must report errors, and release 2.0's handshake
+# (tests/ring_reset_timing/stale_request.patch) must take requests across a
+# reset.
 set -eu
 
 rtl=$1
@@ -53,6 +56,30 @@ for seed in 1 2 3 4; do
     grep -qx 'handshake_reset: FAIL' "$build/seed${seed}_unqualified.log" || status=1
     grep -q 'ERROR .*committed' "$build/seed${seed}_unqualified.log" || status=1
 done
+
+# Earlier handshake, whose target took a stale request after a short reset
+rm -rf "$build/stale_request"
+mkdir -p "$build/stale_request"
+cp "$rtl"/echidna_sync.sv "$rtl"/echidna_reset_sync.sv "$rtl"/echidna_clock_gate.sv \
+   "$rtl"/echidna_ring_handshake.sv "$build/stale_request/"
+chmod u+w "$build/stale_request"/*.sv
+if patch -s -p2 -d "$build/stale_request" < "$root/tests/ring_reset_timing/stale_request.patch" &&
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+     --top-module echidna_handshake_reset_tb --Mdir "$build/stale_request/obj" -o bench \
+     "$build/stale_request/echidna_sync.sv" "$build/stale_request/echidna_reset_sync.sv" \
+     "$build/stale_request/echidna_clock_gate.sv" "$build/stale_request/echidna_ring_handshake.sv" \
+     "$root/tb/models/sg13g2_slgcp_1.sv" "$here/echidna_handshake_reset_tb.sv" \
+     > "$build/stale_request/build.log" 2>&1; then
+    "$build/stale_request/obj/bench" +seed=1 +source_period=50 +target_period=10 \
+        > "$build/stale_request.log" 2>&1 || true
+    echo "stale_request: $(grep '^commits' "$build/stale_request.log" || echo 'no summary')"
+    grep -qx 'handshake_reset: FAIL' "$build/stale_request.log" || status=1
+    grep -q 'ERROR .*took a request raised' "$build/stale_request.log" || status=1
+else
+    tail -20 "$build/stale_request/build.log"
+    echo "stale_request: build or patch failed"
+    status=1
+fi
 
 if [ "$status" -eq 0 ]; then
     echo "handshake_reset: PASS"
