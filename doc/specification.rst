@@ -1582,7 +1582,8 @@ The design has the following known limits and weaknesses:
   lane at 165 or 170 cycles for five blocks after some of them. The same
   sweeps on release 1.3.1 with the fixes, whose lanes are release 2.0's,
   left no unit slower than 2,052 cycles, 15,994 to 16,005 bits per 1,000
-  cycles. Release 2.0's own copy was not swept. Units
+  cycles, and so did the same sweeps on release 2.0's own copy, with a
+  least held-result margin of 22 cycles. Units
   that overlap a K1 load's expansion are not held to that limit, because
   the rate is specified with keys loaded, and one took 2,088 cycles in the
   run with input gaps.

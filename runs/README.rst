@@ -601,6 +601,16 @@ placed top without the lanes and the seven SRAMs.
      - 0
      - 596,745
      - ``fixes_r01_release_2_0.rst``
+   * - sbox-top-r04
+     - all four patches with the fix of R41 (release 2.0.1), updated kit
+     - top through its stages, kit-update ECO on sbox-lane-r03, working build
+     - +0.958
+     - 0.000
+     - +0.150
+     - not kept
+     - 0
+     - 591,240
+     - ``fixes_r02_release_2_0_1.rst``
 
 ce-r13 is the top on the views of the trial lane-r14, on which the first
 preview of the kit update was read, with the flow's figures. ce-r14 is the
@@ -612,7 +622,9 @@ patched RTL. egress-r01 and egress-r02 were read with the flow's own timing
 of both corners, and their area was not read. rate-top-r01 is the top of
 release 1.3, egress-r04's layout unchanged and timed with the views of
 rate-lane-r02. sbox-top-r01 is the top of release 2.0, built anew from the
-patched RTL.
+patched RTL. sbox-top-r04 is the top of release 2.0.1, which adds the fix of
+the ring's handshakes at a short core reset to release 2.0, on release
+2.0's lane.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
