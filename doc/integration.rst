@@ -400,9 +400,9 @@ Section 14). The following change for the chip:
   9).
 
 The figures of the layouts that change are listed below. They are those of
-the sign-off runs of the working build at commit 5709525 (sbox-lane-r03
-and sbox-top-r03). The clean run that declares release 2.0 has not been
-made.
+the sign-off runs of the clean ``make signoff`` of commit 30b5600, which
+declares release 2.0 and rebuilt the layouts of sbox-lane-r03 and
+sbox-top-r03 byte for byte.
 
 ===============================================  ==================  ==================
 Figure                                           Release 1.3         Release 2.0
@@ -437,14 +437,41 @@ Bits         Chains                                              Flip-flops
 ===========  ==================================================  ===========
 
 ``make handoff-sbox`` writes the hand-off views of both levels of release
-2.0 (Section 8).
+2.0 (Section 8), at commit 30b5600.
 
-12 Open items
+12 Changes in release 2.0.1
+===========================
+
+Release 2.0.1 changes only the top's ring slice and its handshakes, so that
+a clear of a count that the core has not received when a core reset acts is
+discarded even when the reset is as short as 100 ns (ECHIDNA-CE Interface
+Specification, Section 15). The lane is release 2.0's, and the top is built
+again through its own stages and the kit-update ECO. Ports, pin shapes, pin
+order, outline, lane places, macro placement, register addresses and the
+scan chains' lengths are those of release 2.0. The figures that change are
+those of the sign-off run of the clean ``make signoff`` of commit f38d25f
+(sbox-top-r04), and release 2.0.1 is not signed off (Section 13).
+
+===============================================  ==================  ==================
+Figure                                           Release 2.0         Release 2.0.1
+===============================================  ==================  ==================
+Mean ``clk`` arrival, slow, typical, fast (ns)   4.474, 2.852,       4.387, 2.787,
+                                                 1.935               1.873
+Port skew of ``clk``, slow (ns)                  0.232               0.220
+Mean ``ring_clk`` arrival, slow (ns)             1.036               0.983
+Worst drop at the top, ``VDD`` and ``VSS``       0.49%, 0.44%        0.49%, 0.44%
+Power in the workload (mW)                       282.91              283.12
+===============================================  ==================  ==================
+
+At later commits ``make handoff-sbox`` writes the views of release 2.0.1's
+top.
+
+13 Open items
 =============
 
-Both levels of release 1.3 pass sign-off, the top since release 1.3.1,
-whose frozen check holds the top's ports, pin shapes, pin order and outline
-to the frozen top of RTL freeze. The following items are open:
+Both levels of release 2.0 pass sign-off. The frozen check of its top holds
+the top's ports, pin shapes, pin order and outline to the frozen top of RTL
+freeze. The following items are open:
 
 * In the sign-off runs of the frozen top and of the kit-update top, whose
   RTL is frozen, the testbench catches 25 of 30 drawn mutants against a bar
@@ -456,6 +483,13 @@ to the frozen top of RTL freeze. The following items are open:
   datapaths share is not detected, release 1.3's masked S-box is not
   first-order secure under its mask budget, and the mask generators are
   linear.
+* Release 2.0 has one defect that release 2.0.1 fixes (Section 12): a core
+  reset of 100 to about 122 ns can end while the ring still holds a request
+  raised before it, and a count clear written before the reset is then
+  applied after it and zeroes counts made since. Release 2.0.1's top is
+  signed off but for its mutant check, whose testbench catches 25 of 30
+  drawn mutants against a bar of 26; the survivors change nothing that can
+  be seen at the block's ports.
 * Release 1.3.1 has two defects that release 2.0 fixes (Section 11): under
   full-rate traffic a K1 load can take up to about 450 cycles against the
   400 of the ECHIDNA-CE Interface Specification, Section 4.4, and either
@@ -463,9 +497,8 @@ to the frozen top of RTL freeze. The following items are open:
   clock edges, so a count can be left half cleared or a unit counted as
   refused while it is processed, if the reset falls within about 100 ps of
   such a register's clock edge. Neither loses data under legal input.
-* Release 2.0 is built and signed off in a working build but not declared,
-  and its first-order security rests on the key manager's shares (Section
-  11).
+* The first-order security of release 2.0 rests on the key manager's
+  shares (Section 11).
 * Whether a chip router reaches the key, seed and alarm pins, which stop
   0.24 um inside the notch edges under the abstract's blockages (Section
   3), was not checked.

@@ -631,7 +631,9 @@ The early sign-off of the top's constraints is recorded in
 before and after the ECO, are recorded in ``release_1_0.rst``, and those of
 the post-ECO levels of release 1.1 in ``release_1_1.rst``, and that of the
 top after the egress ECO in ``release_1_2.rst``, and those of the lane and
-top of release 1.3 in ``release_1_3.rst``. The held-result margin of
+top of release 1.3 in ``release_1_3.rst``, those of release 1.3.1 in
+``release_1_3_1.rst`` and those of release 2.0 in ``release_2_0.rst``.
+The held-result margin of
 the egress and the slower slot pattern after a K1 load, both measured on the
 RTL in simulation, are recorded in ``egress_margin.rst``.
 

@@ -11,8 +11,9 @@ Release 2.0 has a defect in the ring's handshakes that its own tests did
 not show (ECHIDNA-CE Design Review, R41), and release 2.0.1 fixes it. This
 record covers the defect, the fix, the tests of the ring crossings under
 resets that found it, the top laid out with the fix and its sign-off run,
-all in the working build at commit f38d25f, whose top's final DEF,
-netlist and GDS the clean ``make signoff`` of that commit rebuilds. It also
+all in the working build at commit f38d25f, whose final DEFs, netlists
+and GDS files the clean ``make signoff`` of that commit rebuilt byte for
+byte (Section 8). It also
 records the sweeps of K1 load times on release 2.0's own copy. It is not a
 release run.
 
@@ -69,8 +70,9 @@ reset, seeds 1 to 3                 late                        discarded, 0 lat
 Same, release 2.0's handshake on    8 of 40 late after the      (the copy must fail, and
 release 2.0.1's copy, seed 1        handover, resets of 100     does)
 (``stale_request.patch``)           to 130 ns
-Handshake under random resets,      requests taken across a     every run passes
-ring as the source, seeds 1 to 4    reset: 4, 1, 4 and 6
+Handshake under random resets of    requests taken across a     every run passes
+100 to 300 ns, ring as the source,  reset: 4, 1, 4 and 6
+seeds 1 to 4
 ==================================  ==========================  ==========================
 
 The other rules of the ring bench pass on release 2.0.1 (tests'
@@ -96,6 +98,11 @@ reran. The flow read:
    top, installed kit   wns_ns +1.238  hold_wns_ns -0.016 (hold_slow_ns +0.241)
    after the kit ECO    wns_ns +1.004  hold_wns_ns +0.148 (hold_slow_ns +0.326)
 
+The routed top after the kit-update ECO is in
+``pictures/ce_release_2_0_1.png``, written by ``flow/ce/picture.tcl`` in
+``make sbox-top`` and copied from the working build; at this scale it looks
+as release 2.0's does.
+
 5 Sign-off and checks
 =====================
 
@@ -110,23 +117,29 @@ sbox-top-r04) and ended:
    crossings 6 of 6 items passed
    levels echidna_lane: build/signoff/echidna_lane_sbox/report.json says PASS
 
-The draw comes from each expression's text. Release 2.0's draw held a
-mutant in the enable of the ring's clear gate (``|pending_clear`` stuck at
-1), which a proof showed to change no output, and a caught one was drawn in
-its place. The fix rewrote that enable, and this draw has in its place
-mutant 7: lane 1's alarm count no longer counting. The five survivors are:
+The draw comes from each expression's text. In the clean run of release
+2.0 (commit 30b5600, ``runs/release_2_0.rst``) the draw held a mutant in
+the enable of the ring's clear gate (``|pending_clear`` stuck at 1), which
+a proof showed to change no output, and the command set aside the
+key-state share below (18) and a mutant of a lane's S-box, so three more
+were drawn. Release 2.0 caught 26 of 30, with survivors 13, 14 and 16 below
+and lane 1's alarm count as its 32nd. The fix rewrote the clear gate's
+enable, which is no longer drawn, lane 1's alarm count is drawn as mutant
+7, and the set-aside analysis of 18 ends undecided on release 2.0.1. The
+clean run of commit f38d25f and CI's run of the check at commit 02d04de
+gave the same draw and the same five survivors:
 
-==========  ==================================================  ==========================================
+==========  ==================================================  ============================================
 Survivor    Change                                              Project test
-==========  ==================================================  ==========================================
+==========  ==================================================  ============================================
 7           ``count_base + 16'd1`` becomes ``+ 16'd0`` in       ``tests/fault/run.sh +case=mismatch`` fails
             lane 1's alarm count                                on a copy with it: ALARM_COUNT1 reads 0,
                                                                 expected 1
-13          the seed word's position loses its high bit in     ``tests/maskgen/run.sh`` fails on a copy
-            mask generator 0                                    with it: 233 mismatches
+13          the seed word's position loses its high bit         ``tests/maskgen/run.sh`` fails on a copy
+            in mask generator 0                                 with it: 233 mismatches
 14, 16      the SRAMs' read enable high in every cycle          none
 18          share 1 of the key expansion state not reset        none
-==========  ==================================================  ==========================================
+==========  ==================================================  ============================================
 
 A lane alarm needs a fault inside the design, which the sign-off bench may
 not reach; the masks show at no port; the extra reads' data is never used;
@@ -193,7 +206,30 @@ failure. Its summary, as the sweep script printed it:
    triples: 396 s with 3 jobs
    sweep: PASS
 
-8 Not done
+8 Clean run
+===========
+
+One ``make signoff`` from a fresh clone of commit f38d25f with an empty
+build folder, begun and ended at that commit and run without ``--record``,
+took 12,020 s (200 minutes) with rc 0, beside the clean run of commit
+30b5600 and, for 27 minutes, CI. Every project step passed. The final DEF,
+netlist and GDS of release 2.0.1's lane and top are byte for byte those of
+the working build, and its sign-off runs ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS echidna_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN echidna_ce (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS echidna_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN echidna_ce_eco (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+   SIGNOFF PASS echidna_lane_sbox: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN echidna_ce_sbox (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+   make signoff: every step passed
+
+The record check of the top passed its 18 items against the figures of
+sbox-top-r04 in ``runs/signoff.csv``.
+
+9 Not done
 ==========
 
 * The top's mutant check of release 2.0.1 is open at 25 of 30 (Section 5).
