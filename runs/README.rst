@@ -624,7 +624,9 @@ release 1.3, egress-r04's layout unchanged and timed with the views of
 rate-lane-r02. sbox-top-r01 is the top of release 2.0, built anew from the
 patched RTL. sbox-top-r04 is the top of release 2.0.1, which adds the fix of
 the ring's handshakes at a short core reset to release 2.0, on release
-2.0's lane.
+2.0's lane. sbox-top-mutants-2 is a later run of the sign-off command's
+lock, design, bench and mutant checks alone on release 2.0.1's RTL, with no
+layout, recorded in ``fixes_r02_release_2_0_1.rst``, Section 5.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,

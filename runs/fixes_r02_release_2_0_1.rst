@@ -147,7 +147,12 @@ every load shifts all four words of each share in before the state is
 used. The set-aside analysis of 14 and 16 and the proofs of 13 and 18
 stopped at their limit of about a minute undecided. A run of the mutant
 check alone with ``patience = 10`` gave the same 25 of 30, each proof still
-stopping at 59 s of CPU, so the setting was taken out again. The check
+stopping at 59 s of CPU, so the setting was taken out again. A later run
+of the lock, design, bench and mutant checks alone at commit 6247864, on
+four threads with only CI beside it (run sbox-top-mutants-2, 767 s for the
+mutant check), gave the same draw, the same 25 of 30 and the same five
+survivors, the set-aside analysis of 18 again ending with an empty log at
+its CPU limit. The check
 stays open in ``signoff/pending``; the design and the draw are unchanged.
 The two copies above are the RTL of the working build with one line
 changed each, and are not kept.
