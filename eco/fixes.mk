@@ -11,11 +11,11 @@ FIXES         := $(ECO_BUILD)/fixes
 FIXES_PATCHES := eco/egress/rtl.patch eco/rate/rtl.patch eco/fixes/rtl.patch
 FIXES_TESTS   := eco/rate/tests.patch eco/fixes/tests.patch
 
-.PHONY: fixes-rtl fixes-bench fixes-checks k1-load-time reset-domains handshake-reset ring-reset-timing
+.PHONY: fixes-rtl fixes-bench fixes-checks k1-load-time reset-domains handshake-reset ring-reset-timing clear-reset
 
 fixes-rtl: $(FIXES)/rtl/done
 fixes-bench: $(FIXES)/tb/done
-fixes-checks: k1-load-time reset-domains handshake-reset ring-reset-timing
+fixes-checks: k1-load-time reset-domains handshake-reset ring-reset-timing clear-reset
 
 # ------------------------------------------------------------------------------
 # Patched RTL and lane bench
@@ -109,6 +109,13 @@ handshake-reset: $(FIXES)/rtl/done
 # other units as stand-ins. Release 1.3.1 and three changed copies must fail.
 ring-reset-timing: $(FIXES)/rtl/done $(RATE_TOP)/rtl/done
 	sh tests/ring_reset_timing/run.sh $(FIXES)/rtl $(RATE_TOP)/rtl $(FIXES)/ring_reset_timing
+
+# REFUSED_COUNT read at the ports 2 us after a clear, a core reset of 100 to
+# 130 ns at a random time after the clear's data flit and a refused unit
+# from the release, on the whole top of release 2.0.1's copy. The same copy
+# with release 2.0's ring files must read 0 in some trial.
+clear-reset: $(SBOX)/rtl/done
+	sh tests/clear_reset/run.sh $(SBOX)/rtl $(FIXES)/clear_reset
 
 # ------------------------------------------------------------------------------
 # Kept-slot ECO of release 2.0's lane

@@ -97,13 +97,15 @@ STEPS = [
     # Release 2.0: the sign-off benches of both levels on the copy with the
     # fix and S-box patches as well, the lane's with both bench patches, the
     # K1 load times under full-rate traffic (release 1.3.1 must fail), the
-    # hand-written cases of the reset-domain check and the ring crossings
-    # under resets.
+    # hand-written cases of the reset-domain check, the ring crossings
+    # under resets and the counts read at the ports after a clear and a short
+    # core reset.
     Step(SBOX_COPIES, 1, 5, (RATE_COPIES,), "make sbox-rtl fixes-rtl fixes-bench"),
     Step("K1 load time under full rate", 4, 240, (SBOX_COPIES,), "make k1-load-time"),
     Step("reset-domain check cases", 1, 5, (RATE_COPIES,),
          "sh tests/check_reset_domains_negative.sh build/ci/reset_domains"),
     Step("ring crossings under resets", 4, 90, (SBOX_COPIES,), "make handshake-reset ring-reset-timing"),
+    Step("counts after a clear and a short core reset", 4, 110, (SBOX_COPIES,), "make clear-reset"),
     Step("signoff lane bench of release 2.0", 4, 170, (SBOX_COPIES,),
          f"signoff run signoff/echidna_lane_sbox.toml --only {SIGNOFF_GROUPS} -j 4 --out build/ci/signoff_lane_sbox"),
     Step("signoff top bench of release 2.0", 8, 380, (SBOX_COPIES,),

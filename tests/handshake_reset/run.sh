@@ -11,8 +11,8 @@
 # acknowledge, must take no request raised before the target's reset and
 # must resume after the last reset. With the qualification forced off the
 # bench must report errors, and release 2.0's handshake
-# (tests/ring_reset_timing/stale_request.patch) must take requests across a
-# reset.
+# (tests/cases/release_2_0_ring.patch, which also holds release 2.0's ring
+# slice) must take requests across a reset.
 set -eu
 
 rtl=$1
@@ -61,9 +61,9 @@ done
 rm -rf "$build/stale_request"
 mkdir -p "$build/stale_request"
 cp "$rtl"/echidna_sync.sv "$rtl"/echidna_reset_sync.sv "$rtl"/echidna_clock_gate.sv \
-   "$rtl"/echidna_ring_handshake.sv "$build/stale_request/"
+   "$rtl"/echidna_ring_handshake.sv "$rtl"/echidna_ring_slice.sv "$build/stale_request/"
 chmod u+w "$build/stale_request"/*.sv
-if patch -s -p2 -d "$build/stale_request" < "$root/tests/ring_reset_timing/stale_request.patch" &&
+if patch -s -f -p2 -d "$build/stale_request" < "$root/tests/cases/release_2_0_ring.patch" &&
    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
      --top-module echidna_handshake_reset_tb --Mdir "$build/stale_request/obj" -o bench \
      "$build/stale_request/echidna_sync.sv" "$build/stale_request/echidna_reset_sync.sv" \

@@ -9,8 +9,9 @@
 # across the domains, must fail on changes between clock edges, and three
 # copies of RTL_DIR changed in BUILD_DIR must fail on their own rule each:
 # synchronizers of one stage on the edge count, of five stages on the
-# delays, and release 2.0's handshake (stale_request.patch) on a late
-# clear after short core resets.
+# delays, and release 2.0's handshake and ring slice
+# (tests/cases/release_2_0_ring.patch) on a late clear after short core
+# resets.
 set -eu
 
 rtl=$1
@@ -154,10 +155,11 @@ else
     status=1
 fi
 
-# The handshake before its target took a stale request as seen, which a
-# core reset of 100 to 130 ns let through as a late clear
+# Release 2.0's handshake, whose target took a stale request as seen, which
+# a core reset of 100 to 130 ns let through as a late clear, with release
+# 2.0's ring slice
 if mutate stale_request echidna_ring_handshake.sv &&
-   patch -s -p2 -d "$build/stale_request/rtl" < "$here/stale_request.patch" &&
+   patch -s -f -p2 -d "$build/stale_request/rtl" < "$root/tests/cases/release_2_0_ring.patch" &&
    build_bench stale_request "$build/stale_request/rtl"; then
     expect_fail stale_request 'R36 count clears' 'reset 100-130 ns: .* applied late [1-9]'
 else
