@@ -471,10 +471,12 @@ records.
        carried was applied after the release and zeroed counts made since.
        Of 720 resets at random points around a clear, 27 applied it late.
      - medium
-     - Open in release 2.0. In release 2.0.1, after its own reset the
-       target of each handshake takes the request and its acknowledge as
-       high, and acts only on a request that it has seen low (ECHIDNA-CE
-       Block Specification, Section 6.2), and the ring discards its pending
-       clears while it sees the core in reset.
-     - ``tests/ring_reset_timing`` and ``tests/handshake_reset``, both of
-       which fail on release 2.0's handshake (``stale_request.patch``)
+     - Fixed in release 2.0.1, open in release 2.0. After its own reset
+       the target of each of the two handshakes takes the request and its
+       acknowledge as high, and acts only on a request that it has seen low
+       (ECHIDNA-CE Block Specification, Section 6.2), and the ring discards
+       its pending clears while it sees the core in reset.
+     - ``tests/ring_reset_timing``, ``tests/handshake_reset`` and
+       ``tests/clear_reset`` (the count read at the ports 2 us after a
+       clear, a short core reset and a refused unit), each of which fails
+       on release 2.0's ring files (``tests/cases/release_2_0_ring.patch``)

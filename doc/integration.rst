@@ -449,8 +449,9 @@ Specification, Section 15). The lane is release 2.0's, and the top is built
 again through its own stages and the kit-update ECO. Ports, pin shapes, pin
 order, outline, lane places, macro placement, register addresses and the
 scan chains' lengths are those of release 2.0. The figures that change are
-those of the sign-off run of the clean ``make signoff`` of commit f38d25f
-(sbox-top-r04), and release 2.0.1 is not signed off (Section 13).
+those of the top's sign-off run in the clean ``make signoff`` of commit
+ca7e422, which rebuilt the layout of sbox-top-r04 byte for byte. Release
+2.0.1 is the release, and its top is not signed off (Section 13).
 
 ===============================================  ==================  ==================
 Figure                                           Release 2.0         Release 2.0.1
@@ -463,15 +464,17 @@ Worst drop at the top, ``VDD`` and ``VSS``       0.49%, 0.44%        0.49%, 0.44
 Power in the workload (mW)                       282.91              283.12
 ===============================================  ==================  ==================
 
-At later commits ``make handoff-sbox`` writes the views of release 2.0.1's
-top.
+From commit ca7e422 on, ``make handoff-sbox`` writes the views of both
+levels of release 2.0.1, whose lane views are release 2.0's.
 
 13 Open items
 =============
 
-Both levels of release 2.0 pass sign-off. The frozen check of its top holds
-the top's ports, pin shapes, pin order and outline to the frozen top of RTL
-freeze. The following items are open:
+Release 2.0.1 is the release. Its lane passes sign-off, and its top passes
+every check of the sign-off command but the mutant check (below), so it is
+not signed off. Both levels of release 2.0 pass sign-off. The frozen check
+of each top holds the top's ports, pin shapes, pin order and outline to the
+frozen top of RTL freeze. The following items are open:
 
 * In the sign-off runs of the frozen top and of the kit-update top, whose
   RTL is frozen, the testbench catches 25 of 30 drawn mutants against a bar
@@ -486,10 +489,11 @@ freeze. The following items are open:
 * Release 2.0 has one defect that release 2.0.1 fixes (Section 12): a core
   reset of 100 to about 122 ns can end while the ring still holds a request
   raised before it, and a count clear written before the reset is then
-  applied after it and zeroes counts made since. Release 2.0.1's top is
-  signed off but for its mutant check, whose testbench catches 25 of 30
-  drawn mutants against a bar of 26; the survivors change nothing that can
-  be seen at the block's ports.
+  applied after it and zeroes counts made since.
+* Release 2.0.1's top passes every check of the sign-off command but its
+  mutant check, whose testbench catches 25 of 30 drawn mutants against a
+  bar of 26; the survivors change nothing that can be seen at the block's
+  ports.
 * Release 1.3.1 has two defects that release 2.0 fixes (Section 11): under
   full-rate traffic a K1 load can take up to about 450 cycles against the
   400 of the ECHIDNA-CE Interface Specification, Section 4.4, and either

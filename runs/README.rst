@@ -626,7 +626,9 @@ patched RTL. sbox-top-r04 is the top of release 2.0.1, which adds the fix of
 the ring's handshakes at a short core reset to release 2.0, on release
 2.0's lane. sbox-top-mutants-2 is a later run of the sign-off command's
 lock, design, bench and mutant checks alone on release 2.0.1's RTL, with no
-layout, recorded in ``fixes_r02_release_2_0_1.rst``, Section 5.
+layout, recorded in ``fixes_r02_release_2_0_1.rst``, Section 5, and
+sweeps-2.0.1 the sweeps of K1 load times on release 2.0.1's copy, recorded
+there in Section 7.
 
 The early sign-off of the top's constraints is recorded in
 ``ce_r03_early.rst``. The release runs of the sign-off command on both levels,
@@ -634,7 +636,8 @@ before and after the ECO, are recorded in ``release_1_0.rst``, and those of
 the post-ECO levels of release 1.1 in ``release_1_1.rst``, and that of the
 top after the egress ECO in ``release_1_2.rst``, and those of the lane and
 top of release 1.3 in ``release_1_3.rst``, those of release 1.3.1 in
-``release_1_3_1.rst`` and those of release 2.0 in ``release_2_0.rst``.
+``release_1_3_1.rst``, those of release 2.0 in ``release_2_0.rst`` and
+those of release 2.0.1 in ``release_2_0_1.rst``.
 The held-result margin of
 the egress and the slower slot pattern after a K1 load, both measured on the
 RTL in simulation, are recorded in ``egress_margin.rst``.

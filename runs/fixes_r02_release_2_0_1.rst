@@ -73,7 +73,28 @@ release 2.0.1's copy, seed 1        handover, resets of 100     does)
 Handshake under random resets of    requests taken across a     every run passes
 100 to 300 ns, ring as the source,  reset: 4, 1, 4 and 6
 seeds 1 to 4
+Count read at the ports 2 us after  reads 0 in 23 of 288        reads 1 in 288 of 288
+a clear, a core reset of 100 to     trials, on seven of eight
+130 ns and a refused unit, seeds 1  seeds
+to 8, 36 trials each
 ==================================  ==========================  ==========================
+
+The last row is ``tests/clear_reset`` (tests' documentation, Section
+11.3), written after the release was found to zero the count at the ports
+in the same way: a seeded engine whose ``REFUSED_COUNT`` reads 1, a write
+of the register over the ring, ``rst_n`` low for 100 to 130 ns at 0 to 480
+ns after the write's data flit, a one-beat unit of a disabled context from
+the release, and a read 2 us after the release, which must return 1. Its
+release 2.0 column was run on release 2.0's own RTL, built from the patches
+of commit 30b5600, and on release 2.0.1's copy with
+``tests/cases/release_2_0_ring.patch``, which gives the same files; both
+gave the same 23 trials. The earlier rows' release 2.0 figures are those of
+release 2.0's copy in the working build and of release 2.0's handshake
+alone on release 2.0.1's copy; from commit cb14d28 on, the ring and
+handshake benches take release 2.0's handshake and ring slice together
+from that patch, and on it the ring bench's seed 1 applied 2 of 40 clears
+late after the write and 8 of 40 after the handover, with resets of 100 to
+130 ns.
 
 The other rules of the ring bench pass on release 2.0.1 (tests'
 documentation, Section 11.3): the third edge in 300 of 300 phases each
@@ -184,8 +205,8 @@ Flat setup, hold                 +0.519, +0.026 ns     +0.519, +0.026 ns
 Top mutants                      26 of 30              25 of 30
 ===============================  ====================  ====================
 
-7 Sweeps of release 2.0's copy
-==============================
+7 Sweeps of release 2.0's and release 2.0.1's copies
+====================================================
 
 ``make rate-sweeps`` with ``RATE_COPY`` set to release 2.0's copy (the
 working build at commit 5709525, before the fix above, which changes only
@@ -209,6 +230,27 @@ failure. Its summary, as the sweep script printed it:
    triples: engine rate 15996 to 16005 bits per 1,000 cycles
    triples: least held-result margin 22 cycles (+load_at=1400 +loads=3 +load_gap=160 +units=11, 5 runs), least allowed 4
    triples: 396 s with 3 jobs
+   sweep: PASS
+
+Run sweeps-2.0.1 repeated the three sweeps with ``RATE_COPY`` set to
+release 2.0.1's copy (``build/eco/sbox/rtl`` of the working build at
+commit ca7e422) and four jobs, in 1,813 s of sweeps, beside the clean run
+of that commit. Every figure is the one above:
+
+.. code-block:: text
+
+   single: 1668 runs, 0 failed
+   single: slowest checked unit 2052 cycles (+load_at=999), limit 2068
+   single: engine rate 15998 to 16005 bits per 1,000 cycles
+   single: least held-result margin 24 cycles (+load_at=0, 1668 runs), least allowed 4
+   pairs: 1525 runs, 0 failed
+   pairs: slowest checked unit 2052 cycles (+load_at=950 +loads=2 +load_gap=75), limit 2068
+   pairs: engine rate 15994 to 16005 bits per 1,000 cycles
+   pairs: least held-result margin 22 cycles (+load_at=1100 +loads=2 +load_gap=300, 6 runs), least allowed 4
+   triples: 496 runs, 0 failed
+   triples: slowest checked unit 2052 cycles (+load_at=800 +loads=3 +load_gap=80 +units=11), limit 2068
+   triples: engine rate 15996 to 16005 bits per 1,000 cycles
+   triples: least held-result margin 22 cycles (+load_at=1400 +loads=3 +load_gap=160 +units=11, 5 runs), least allowed 4
    sweep: PASS
 
 8 Clean run
@@ -239,7 +281,5 @@ sbox-top-r04 in ``runs/signoff.csv``.
 
 * The top's mutant check of release 2.0.1 is open at 25 of 30 (Section 5).
   Survivors 14, 16 and 18 have no test that catches them.
-* The sweeps ran on release 2.0's copy, not on release 2.0.1's. The fix
-  changes only the ring slice and its handshakes, which no sweep reads.
 * Metastability of the capture registers was reasoned, not simulated, and
   the ring bench's zero-delay simulation never gives the fourth edge.
